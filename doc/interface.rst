@@ -22,24 +22,24 @@ integration notes.
 
 .. table:: Signal pins
 
-   ============= ===== ========= ===================================================
-   Pin           Dir   Clock     Function
-   ============= ===== ========= ===================================================
-   clk           in    --        core clock, 120 MHz; tester clock in test mode
-   rst_n         in    async     reset, active low
-   test_mode     in    static    1 selects test mode
-   scan_en       in    static    1 selects scan shift (with test_mode)
-   irq           out   --        interrupt, active high, quasi-static
-   pix_clk       in    --        pixel clock, 50 MHz, from the front end
-   pix_data[11:0] in   pix_clk   pixel or configuration word, double data rate
-   pix_tag       in    pix_clk   1 marks a configuration word
-   pix_valid     in    pix_clk   a word is launched in this cycle
-   pix_ready     out   pix_clk   the chip can take a word
-   out_clk       out   --        forwarded output clock, 60 MHz (clk / 2)
-   out_data[7:0] out   out_clk   output stream byte
-   out_valid     out   out_clk   out_data holds a byte
-   out_ready     in    out_clk   the host can take a byte
-   ============= ===== ========= ===================================================
+   ============== ===== ======== ==================================================
+   Pin            Dir   Clock    Function
+   ============== ===== ======== ==================================================
+   clk            in    --       core clock, 120 MHz; tester clock in test mode
+   rst_n          in    async    reset, active low
+   test_mode      in    static   1 selects test mode
+   scan_en        in    static   1 selects scan shift (with test_mode)
+   irq            out   --       interrupt, active high, quasi-static
+   pix_clk        in    --       pixel clock, 50 MHz, from the front end
+   pix_data[11:0] in    pix_clk  pixel or configuration word, double data rate
+   pix_tag        in    pix_clk  1 marks a configuration word
+   pix_valid      in    pix_clk  a word is launched in this cycle
+   pix_ready      out   pix_clk  the chip can take a word
+   out_clk        out   --       forwarded output clock, 60 MHz (clk / 2)
+   out_data[7:0]  out   out_clk  output stream byte
+   out_valid      out   out_clk  out_data holds a byte
+   out_ready      in    out_clk  the host can take a byte
+   ============== ===== ======== ==================================================
 
 In test mode ``pix_data[7:0]`` are the scan inputs and ``out_data[7:0]`` the
 scan outputs of chains 0 to 7 (section 12).

@@ -1,0 +1,288 @@
+.. ============================================================================
+.. plan.rst  Chip plan: units, memories, clocks, floorplan, budgets
+.. ============================================================================
+
+===============================
+Cottonwood-MRC chip plan
+===============================
+
+Cottonwood-MRC is a companion chip for scanners and multifunction printers. It
+takes color pages from the scanner's front end at 50 Mpixel/s, splits every 8x8
+block into a one-bit mask and two colors, codes the mask with an MQ arithmetic
+coder over the ten-pixel JBIG2 generic-region template, and sends the coded mask
+bytes and block colors to the host as one packet stream. It is built in IHP
+SG13G2 with a core clock of 120 MHz, eight SRAM macros and a ring of 52 pads,
+and is signed off flat as one level, ``cottonwood``.
+
+The behaviour at the pins is specified in the interface specification. This
+document gives the units, memories, clocks, floorplan and the budgets that the
+RTL, the constraints and the flow follow.
+
+1. Levels and sizing
+====================
+
+The top module ``cottonwood`` holds the pad cells and one instance ``u_core`` of
+``cottonwood_core``. No unit is hardened separately: the tight loops (MQ coder
+state, SRAM read capture, shift groups) are local, and one flat run of about
+31,000 instances with eight macros fits a few hours.
+
+The segmenter classifies ``CLASSIFY_LANES`` pixels per cycle (1, 2 or 4). The
+value was chosen at the first synthesis as the one whose instance count comes
+nearest the planned 31,000; the counts are in the run records.
+
+2. Data path
+============
+
+2.1 Units
+---------
+
+The units are listed in data-flow order, each in its own RTL file.
+
+.. table:: Units
+
+   ================== ================ =========================================================
+   Unit               Clock            Function
+   ================== ================ =========================================================
+   pixel_input        pix_clk          DDR capture, ``pix_ready``, FIFO write side
+   input_fifo         pix_clk, clk     256x32 two-port SRAM, Gray pointers, two-flop synchronizers
+   config_registers   clk              word decode in stream order, page control, status, irq
+   segmenter          clk              block buffer, luma, min and max, flat flag, classes, colors
+   mask_buffer        clk              ping-pong strip buffer of four single-port SRAMs
+   context_former     clk              raster read-back, line buffer, ten-pixel context
+   mq_coder           clk              one decision per cycle, two-port state SRAM, byte-out
+   packetizer         clk              packets into 16-bit words
+   output_fifo        clk, clk_half    256x16 two-port SRAM, timed crossing
+   output_port        clk_half         16-bit to 8-bit, ``out_valid``, ``out_ready``
+   clock_control      all              divider, test clock muxes, shift groups, stagger
+   reset_control      all              one reset synchronizer per domain, test bypass
+   scan_control       clk              lockup latches on scan inputs, scan output muxes
+   ================== ================ =========================================================
+
+2.2 Rates
+---------
+
+At 50 Mpixel/s and 120 MHz one pixel arrives every 2.4 core cycles and one block
+every 153.6 cycles. The segmenter takes 64 / ``CLASSIFY_LANES`` cycles per block
+(32 at two lanes), so it has a margin of 4.8 over the arrival rate, and every
+later stage of it keeps that rate. The block buffer holds two blocks of 64 RGB
+pixels in flip-flops (3,072 bits), so one block is classified while the next one
+arrives.
+
+A strip of the full 5,120-pixel width is 640 blocks and 40,960 pixels. It
+arrives in 98,304 core cycles and is coded in 40,960 cycles at one decision per
+cycle, so the coder is idle 58% of the time at full input rate and one mask
+buffer half is always free before the segmenter needs it, unless the host holds
+off the output.
+
+The output port carries 60 Mbyte/s. A color packet is 8 bytes per block, or
+6.25 Mbyte/s at full input rate; the coded mask, at most a little over one bit
+per pixel on a halftone page, adds up to about 6.5 Mbyte/s. The port therefore
+runs at about a fifth of its capacity, and backpressure from the host reaches
+``pix_ready`` only when the host stalls.
+
+2.3 Page control
+----------------
+
+Words leave the input FIFO in stream order. Because the context former and coder
+work one strip behind the segmenter, page setup words wait at the FIFO head
+until the previous page's end packet is written. This costs at most one strip's
+coding time per page, 0.34 ms against about 100 ms for an A4 page. Rules for
+closing a page early are given in the interface specification, section 4.
+
+3. Memories
+===========
+
+All eight macros are the kit's, with A_DLY and B_DLY tied high. Every SRAM output
+is captured by a flip-flop at its pins with no logic between, because the
+slow-corner clock-to-output is 5.2 to 6.4 ns of the 8.333 ns cycle.
+
+.. table:: SRAM macros
+
+   ================= ================================= ======================================= =============
+   Instance          Kit macro                         Use                                     Access (slow)
+   ================= ================================= ======================================= =============
+   u_mask_a_main     RM_IHPSG13_1P_512x64_c2_bm_bist   mask half A, blocks 0 to 511            6.42 ns
+   u_mask_b_main     RM_IHPSG13_1P_512x64_c2_bm_bist   mask half B, blocks 0 to 511            6.42 ns
+   u_mask_a_tail     RM_IHPSG13_1P_256x64_c2_bm_bist   mask half A, blocks 512 to 639          5.15 ns
+   u_mask_b_tail     RM_IHPSG13_1P_256x64_c2_bm_bist   mask half B, blocks 512 to 639          5.15 ns
+   u_line_buffer     RM_IHPSG13_1P_256x64_c2_bm_bist   rows 6 and 7 of the previous strip      5.15 ns
+   u_context_state   RM_IHPSG13_2P_512x16_c2_bm_bist   1,024 MQ context states                 6.36 ns
+   u_input_fifo_ram  RM_IHPSG13_2P_256x32_c2_bm_bist   pixel to core crossing                  5.25 ns
+   u_output_fifo_ram RM_IHPSG13_2P_256x16_c2_bm_bist   core to half-rate crossing              5.2 ns
+   ================= ================================= ======================================= =============
+
+A strip's mask is 640 words of 64 bits: each half uses all 512 words of its main
+macro and 128 of its tail macro. The line buffer holds two rows of 5,120 bits in
+160 of its 256 words. Each state word holds the two contexts that differ only in
+pixel (x - 1, y), eight bits each (six-bit index, MPS, one spare bit), so the
+coder can read a state before the previous decision is known.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks
+----------
+
+The constraints use these clock names, which the sign-off limits match.
+
+.. table:: Clocks
+
+   ============ ================================ ========= ================
+   Clock        Source                           Period    Modes
+   ============ ================================ ========= ================
+   clk          pad ``clk``                      8.333 ns  func
+   clk_half     divider on clk                   16.667 ns func
+   out_clk      generated on port ``out_clk``    16.667 ns func
+   pix_clk      pad ``pix_clk``, asynchronous    20 ns     func
+   clk          pad ``clk``, tester clock        40 ns     shift, capture
+   ============ ================================ ========= ================
+
+Setup uncertainty is 3% of each period (0.25, 0.5 and 0.6 ns) and hold
+uncertainty 50 ps. Three modes are signed off. In ``func``, ``test_mode`` and
+``scan_en`` are 0. In ``shift`` both are 1 and the four shift groups are clocked
+apart. In ``capture``, ``test_mode`` is 1, ``scan_en`` is 0, and every
+flip-flop, those of the pixel and half-rate domains included, runs on ``clk`` at
+40 ns with the stagger off.
+
+4.2 Clock gating
+----------------
+
+Root clock gates (``sg13g2_slgcp_1``) stop the segmenter, the mask buffer data
+path, the context former, the coder and the packetizer between pages. The input
+FIFO read side, the configuration decoder, the divider and the output port stay
+clocked, so a page start word wakes the chip within a few cycles. Each gate's
+enable comes from a register on the ungated clock of the same shift group, so no
+shift path crosses between groups into a gate. SRAM clocks are gated off while
+``scan_en`` is 1.
+
+4.3 Resets
+----------
+
+``rst_n`` is asynchronous. Each clock domain has its own synchronizer that
+asserts at once and releases after two edges of the domain's clock. The pixel
+domain also waits for the core's release through a two-flop synchronizer, so
+``pix_ready`` stays low while either domain is in reset. In test mode the
+synchronizers are bypassed.
+
+5. Scan
+=======
+
+Full scan uses eight chains of equal length within one flip-flop. Scan input k is
+``pix_data[k]`` through a negative-level lockup latch on the undelayed clock, and
+scan output k is ``out_data[k]``. The chains form four shift-clock groups of two
+chains; each group holds 25% of the scan flops (at most 27%) in its own region of
+the core.
+
+In shift, group g is clocked g steps of a delay line after group 0. A step is 2.4
+to 2.6 ns at the fast corner and the group subtrees are matched within 0.2 ns, so
+the first flop of group g + 1 is clocked at least 2.0 ns after the last flop of
+group g, and no 2 ns window holds more than one group's edges. The delay cells are
+about 2.34 times slower at the slow corner, so the whole stagger is 17 to 18 ns
+there, below half the 40 ns shift period.
+
+The stagger select and each group's scan enable change only while every group
+clock is low. The test protocol holds ``clk`` low for one full period before and
+after every ``scan_en`` edge, and each group's scan enable passes that group's
+own delay taps.
+
+In the shift constraints only, hold is not checked at the D pins of scan flops,
+because ``scan_en`` holds every scan enable at 1 there. This is proved on the
+netlist: every scan flop's SE pin is 1 under the shift case analysis. Scan paths,
+lockup latches and clock gate enables stay timed.
+
+6. Pads
+=======
+
+The pinout is that of the previous part's boards and is listed in the
+integration notes. Inputs use ``sg13g2_IOPadIn`` and outputs
+``sg13g2_IOPadOut16mA``. Port budgets count at the pins.
+
+7. Floorplan
+============
+
+Metal5 is horizontal everywhere and is the only signal layer over an SRAM, so a
+macro can be crossed east to west but never north to south. North and south pad
+nets must reach the logic without crossing a macro.
+
+The core is sized for 54% starting utilization (synthesized cells after scan
+replacement plus macros, over the core area). The four mask macros stand in two
+rows along the south edge, main macros below with their pins facing north, tail
+macros above with their pins facing south, and a 120 um channel between them for
+the mask write registers, read capture flops and hold buffers. The line buffer
+and the context state SRAM form a third row, back to back with the tails, pins
+facing north. The input FIFO stands on the west edge beside the pixel pads and
+the output FIFO on the east edge beside the output pads, both turned with their
+pins facing the logic. The channel reaches the rest of the core through the gap
+between the two mask columns, which also carries ``clk``, ``rst_n``,
+``scan_en``, ``test_mode`` and ``irq`` from the south pads; the clock root sits
+at the top of the gap. Every macro has a 20 um halo.
+
+The logic above the macro rows follows the data: pixel capture in the northwest
+corner between the pixel pads and the input FIFO, the segmenter in the north and
+center, the context former over the line buffer, the coder over the state SRAM,
+the packetizer between the coder and the output FIFO, and the output port against
+the east pads.
+
+The sizes that the first placement gave are in the run records.
+
+8. Power
+========
+
+The core grid uses Metal1 rails, Metal5 stripes and TopMetal1 and TopMetal2
+stripes, with a core ring on TopMetal1 and TopMetal2 fed only by the five
+``vdd`` and five ``vss`` pads. The SRAM supply pins are Metal4 strips along the
+macro's height. Metal5 stripes cross them on the six unturned macros; on the two
+turned FIFOs the pins run parallel to Metal5, so TopMetal1 stripes cross them and
+reach them through via stacks.
+
+The requirement allows 2% static drop per rail at 1.25 times the heavier
+workload's power. A static drop scales with current, so the limit at the
+workload's own power is 2% / 1.25 = 1.6%.
+
+9. Timing budgets
+=================
+
+The budgets below are derived from the port timing of the interface
+specification and the clock table.
+
+.. table:: Port budgets inside the chip
+
+   ======================= ========= ============ =========================================
+   Path                    Window    Outside      Left for the chip
+   ======================= ========= ============ =========================================
+   pix_data to capture     10 ns     4.5 ns       5.5 ns less 0.6 ns uncertainty
+   pix_valid to capture    20 ns     4.5 ns       15.5 ns less 0.6 ns
+   pix_ready to pin        20 ns     9.0 ns       11.0 ns less 0.6 ns
+   out_data to pin         16.667 ns 7.5 ns       9.17 ns less 0.5 ns, against the out_clk pin
+   out_ready to capture    16.667 ns 7.5 ns       9.17 ns less 0.5 ns
+   ======================= ========= ============ =========================================
+
+Hold at the pixel inputs has a 0 ns minimum delay, so the capture flops sit on a
+short local branch of ``pix_clk`` and data is delayed where the tree is longer.
+Hold at the output has a 0 ns minimum delay against the forwarded clock, so
+``out_data`` and ``out_valid`` get about 0.5 ns of delay against the ``out_clk``
+path. The interface specification requires this for any load from 0 to 10 pF on
+each pin, out_clk included.
+
+10. Hazards
+===========
+
+.. table:: Hazards and their treatment
+
+   ============================================ ==================================================================
+   Hazard                                       Treatment
+   ============================================ ==================================================================
+   MQ loop in one cycle                         MPS path shifts at most once, LPS path uses a leading-zero count,
+                                                byte-out takes up to two bytes per decision
+   SRAM read paths of 5.2 to 6.4 ns             capture flop at every output pin; SRAM clocks taken earlier in
+                                                the tree by a planned amount
+   Stagger hold windows                         groups clocked apart only in shift; SRAM clocks off in shift;
+                                                gate enables from their own group; lockup latch at every scan
+                                                input; D-pin hold cut in shift with its proof
+   Shift and capture changeover                 dead cycle around every scan_en edge; per-group scan enable
+                                                through the group's delay taps
+   Root clock gates ahead of wide mask fanout   gates at the clock root, subtrees balanced against the ungated
+                                                branch
+   DDR input hold with 0 ns minimum delay       capture flops on a short local branch of pix_clk
+   Forwarded output hold with 0 ns minimum      delay on out_data and out_valid against the out_clk path
+   ============================================ ==================================================================
