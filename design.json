@@ -30,20 +30,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "pix_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "pix_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "cottonwood_tb",
-    "files": ["tb/cottonwood_tb.sv"],
+    "files": [
+      "tb/pixel_source.sv",
+      "tb/output_sink.sv",
+      "tb/stream_checker.sv",
+      "tb/cottonwood_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=text",
+      "+test=backpressure",
+      "+test=pages",
+      "+test=short_tall",
+      "+test=config",
+      "+test=contexts",
+      "+test=reset_mid",
+      "+test=reset_stopped",
+      "+test=idle",
+      "+test=scan",
+      "+test=trailing"
+    ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/cottonwood_model.py",
+  "model": "model/page_control.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
@@ -52,7 +85,18 @@
     "RM_IHPSG13_2P_256x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_pixel_rate_mps", "claimed": 50.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixel_rate_mps",
+    "claimed": 50.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

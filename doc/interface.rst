@@ -158,7 +158,7 @@ moment belong to the page until it closes. The page is closed by the first of:
 - its last strip, when the strips received reach the strip count (a full page),
 - PAGE_END,
 - PAGE_START, LINE_WIDTH or STRIP_COUNT reaching the head of the input FIFO
-  while the page is open.
+  while the page is open, whether or not its argument is valid.
 
 Words are taken from the input FIFO in stream order. PAGE_START, LINE_WIDTH,
 STRIP_COUNT and, outside an open page, STATUS_READ are held at the head of the
@@ -173,12 +173,16 @@ word and never stalls the port.
 ------------------------
 
 A page closed by a word before its strip count is reached is a short page, and
-the page end packet carries the short-page flag. At an early close:
+the page end packet carries the short-page flag, even where filler blocks bring
+the strips received up to the strip count. At an early close:
 
 - an incomplete block (1 to 63 of its pixels received) is discarded,
 - a strip of which any pixel was received is completed with filler blocks, and
   that strip is coded and counted in the strips received,
 - the block position returns to the first pixel of a strip.
+
+The discarded pixels are not counted as dropped. A page that received only part
+of one block therefore codes one strip of filler blocks.
 
 A filler block is flat, its mask bits are all 0, and both its colors are
 white (255, 255, 255). Each filler block has a color packet with the filler
@@ -302,7 +306,7 @@ with MPS 0. One segment is coded per page. Its steps are:
            if B == 0xFF:
                C = C & 0x7FFFFFF; emit B; B = C >> 20; C = C & 0xFFFFF; CT = 7
            else:
-               emit B; B = C >> 19; C = C & 0x7FFFF; CT = 8
+               emit B; B = (C >> 19) & 0xFF; C = C & 0x7FFFF; CT = 8
    FLUSH (after the page's last decision):
        T = C + A; C = C | 0xFFFF; if C >= T: C = C - 0x8000
        C = C << CT; BYTEOUT; C = C << CT; BYTEOUT
@@ -310,7 +314,9 @@ with MPS 0. One segment is coded per page. Its steps are:
 
 ``emit`` appends a byte to the segment, except the very first emit of a page,
 which writes the byte before the segment and is dropped. A is a 16-bit and C a
-28-bit register, and no step loses a bit of either. The segment is the emitted bytes in order, ending with 0xFF 0xAC.
+28-bit register, B an 8-bit register. The segment is the emitted bytes in
+order, ending with 0xFF 0xAC. When the last B is itself 0xFF the segment ends
+0xFF 0xFF 0xAC.
 
 7. Output stream
 ================
@@ -457,6 +463,8 @@ The table gives the outcome wherever two requests meet on one resource.
    FLAT_THRESHOLD between pixels of a block       applies from the next block
    IRQ_ENABLE, STATUS_CLEAR inside a page         act at once, in stream order
    status event and STATUS_CLEAR in one cycle     the bit stays set
+   STATUS_CLEAR of bits 0 or 1 between a page's   free: the bit may be cleared before or after
+   close and its end packet                       the end packet sets it
    STATUS_READ inside a page                      snapshot when decoded; packet place free (section 7.2)
    PAGE_START etc. during an open page            closes the page, then held (section 4.1)
    color and mask packets of one page             interleave free, each type in order
