@@ -409,9 +409,10 @@ settings return to the values of section 3.2, the status and dropped count are
 cleared, both FIFOs are emptied, any open page is abandoned without an end
 packet, ``pix_ready`` and ``out_valid`` are 0 and ``irq`` is 0.
 
-Each clock domain leaves reset two rising edges of its own clock after
-``rst_n`` rises, so a domain whose clock is stopped stays in reset while the
-others run.
+The core domain leaves reset two rising edges of ``clk`` after ``rst_n``
+rises. The pixel and output domains leave reset two rising edges of their own
+clock after the core domain has left it. A domain whose clock is stopped stays
+in reset while the others run.
 
 .. table:: What each domain's reset does
 
@@ -424,8 +425,7 @@ others run.
    output         clk / 2      ``out_valid`` is 0; output FIFO read side empty
    ============== ============ ====================================================
 
-``pix_ready`` is also 0 until the core domain's release has passed a two-flop
-synchronizer into the pixel domain. A word can be transferred at the first
+A word can be transferred at the first
 rising edge of ``pix_clk`` at which ``pix_ready`` is 1, and a byte at the first
 rising edge of ``out_clk`` at which ``out_valid`` is 1. After reset the first
 packet of the stream is the first page start or status packet.

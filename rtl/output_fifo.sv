@@ -1,0 +1,135 @@
+// ============================================================================
+// output_fifo.sv  Core to half-rate FIFO, 256 words
+// ============================================================================
+
+module output_fifo (
+  input  logic        clk_core,
+  input  logic        core_rst_n,
+  input  logic        wr_valid,
+  output logic        wr_ready,
+  input  logic [15:0] wr_word,
+  input  logic        clk_half,
+  input  logic        half_rst_n,
+  output logic        rd_valid,
+  input  logic        rd_ready,
+  output logic [15:0] rd_word,
+  input  logic        shift_mode
+);
+
+  // The port takes one word every two cycles at most, and three entries
+  // cover the four-cycle loop from read request to the credit's return.
+  localparam int BUFFER_DEPTH = 3;
+
+  logic [8:0]                    write_pointer;
+  logic                          write_accept;
+  logic [8:0]                    read_pointer;
+  logic                          ram_empty;
+  logic                          read_request;
+  logic                          read_pending;
+  logic [15:0]                   ram_rdata;
+  logic [15:0]                   read_data;
+  logic                          read_data_valid;
+  logic [1:0]                    credit_count;
+  logic                          pop;
+  logic [BUFFER_DEPTH-1:0]       buffer_valid;
+  logic [BUFFER_DEPTH-1:0]       kept_valid;
+  logic [BUFFER_DEPTH-1:0]       load_slot;
+  logic [BUFFER_DEPTH-1:0][15:0] buffer_word;
+  logic [BUFFER_DEPTH-1:0][15:0] kept_word;
+
+  // clk_half is divided from clk and each of its rising edges is a rising
+  // edge of clk, so both pointers are plain registers and each side reads
+  // the other's pointer as a timed path, without synchronizers. A pointer
+  // seen from the other side is at most one clk cycle old, which only makes
+  // the FIFO look fuller to the writer and emptier to the reader. A word is
+  // read no earlier than one clk cycle after its write.
+
+  // ==========================================================================
+  // Write side, core clock
+  // ==========================================================================
+
+  assign wr_ready     = (write_pointer ^ read_pointer) != 9'h100;
+  assign write_accept = wr_valid & wr_ready;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_pointer <= '0;
+    end else if (write_accept) begin
+      write_pointer <= write_pointer + 9'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Storage
+  // ==========================================================================
+
+  sram_2p_256x16 u_output_fifo_ram (
+    .read_clk     (clk_half),
+    .read_enable  (read_request),
+    .read_addr    (read_pointer[7:0]),
+    .rdata        (ram_rdata),
+    .write_clk    (clk_core),
+    .write_enable (write_accept),
+    .write_addr   (write_pointer[7:0]),
+    .wdata        (wr_word),
+    .wmask        ('1),
+    .shift_mode   (shift_mode)
+  );
+
+  // ==========================================================================
+  // Read side, half-rate clock
+  // ==========================================================================
+
+  assign ram_empty  = read_pointer == write_pointer;
+  assign read_request = !ram_empty && credit_count < 2'(BUFFER_DEPTH);
+
+  always_ff @(posedge clk_half or negedge half_rst_n) begin
+    if (!half_rst_n) begin
+      read_pointer    <= '0;
+      read_pending    <= 1'b0;
+      read_data_valid <= 1'b0;
+      credit_count    <= '0;
+    end else begin
+      if (read_request) begin
+        read_pointer <= read_pointer + 9'd1;
+      end
+      read_pending    <= read_request;
+      read_data_valid <= read_pending;
+      credit_count    <= credit_count + 2'(read_request) - 2'(pop);
+    end
+  end
+
+  // Capture at the macro pins
+  always_ff @(posedge clk_half) begin
+    read_data <= ram_rdata;
+  end
+
+  // ==========================================================================
+  // Output buffer
+  // ==========================================================================
+
+  // Entry 0 is the head. A pop shifts every entry down by one, and a new
+  // word goes to the lowest entry that is free after the shift.
+  assign pop        = buffer_valid[0] & rd_ready;
+  assign kept_valid = pop ? buffer_valid >> 1 : buffer_valid;
+  assign kept_word  = pop ? buffer_word >> 16 : buffer_word;
+  assign load_slot  = read_data_valid ? (kept_valid + 1'b1) & ~kept_valid : '0;
+
+  always_ff @(posedge clk_half or negedge half_rst_n) begin
+    if (!half_rst_n) begin
+      buffer_valid <= '0;
+    end else begin
+      buffer_valid <= kept_valid | load_slot;
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+      buffer_word[entry] <= load_slot[entry] ? read_data : kept_word[entry];
+    end
+  end
+
+  assign rd_valid = buffer_valid[0];
+  assign rd_word  = buffer_word[0];
+
+endmodule
