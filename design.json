@@ -18,9 +18,19 @@
     "rtl/pixel_input.sv",
     "rtl/input_fifo.sv",
     "rtl/config_registers.sv",
+    "rtl/segmenter_luma.sv",
+    "rtl/segmenter_buffer_row.sv",
+    "rtl/segmenter_classifier.sv",
+    "rtl/segmenter_divider.sv",
+    "rtl/segmenter_colors.sv",
     "rtl/segmenter.sv",
     "rtl/mask_buffer.sv",
     "rtl/context_former.sv",
+    "rtl/mq_prefix_adder.sv",
+    "rtl/mq_probability_table.sv",
+    "rtl/mq_interval.sv",
+    "rtl/mq_code_register.sv",
+    "rtl/mq_byte_fifo.sv",
     "rtl/mq_coder.sv",
     "rtl/packetizer.sv",
     "rtl/output_fifo.sv",

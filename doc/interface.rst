@@ -360,6 +360,12 @@ packets between those two is free, and depends on the output's backpressure.
 A STATUS_READ outside a page is held like PAGE_START (section 4.1), so its
 packet follows the previous page's end packet and precedes anything later.
 
+The coding of a strip starts once it is known whether the strip ends its page:
+at once for the strip that reaches the strip count, and otherwise when the word
+after the strip's last pixel reaches the head of the input FIFO (the next
+strip's first pixel, or a word that closes the page). A front end that pauses at
+a strip boundary therefore delays that strip's mask packets until it goes on.
+
 8. Output port
 ==============
 

@@ -1,0 +1,365 @@
+// ============================================================================
+// context_former.sv  Raster read-back and ten-pixel template contexts
+// ============================================================================
+
+module context_former (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        shift_mode,
+
+  // Mask buffer read side
+  input  logic        strip_valid,
+  input  logic [9:0]  strip_width,
+  input  logic        strip_last,
+  output logic        read_valid,
+  output logic [9:0]  read_address,
+  input  logic [63:0] read_data,
+  output logic        strip_done,
+
+  // Coder
+  output logic        page_start,
+  input  logic        coder_busy,
+  output logic        dec_valid,
+  input  logic        dec_ready,
+  output logic [9:0]  dec_context,
+  output logic        dec_bit,
+  output logic        dec_last
+);
+
+  localparam int DEPTH = 4;
+
+  typedef enum logic [1:0] {
+    FETCH_IDLE,
+    FETCH_START,
+    FETCH_RUN,
+    FETCH_DRAIN
+  } fetch_state_t;
+
+  // --------------------------------------------------------------------------
+  // Fetch of one mask word per row and block, in raster order
+  // --------------------------------------------------------------------------
+  fetch_state_t fetch_state;
+  logic [9:0]   fetch_width;
+  logic         fetch_page_last;
+  logic         fetch_top;
+  logic [2:0]   fetch_row;
+  logic [9:0]   fetch_block;
+  logic         page_continues;
+
+  logic [2:0]   in_flight;
+  logic [2:0]   queue_count;
+  logic         queue_idle;
+  logic         fetch_row_end;
+  logic         fetch_issue;
+
+  // Request, macro and capture stages of each read
+  logic [2:0]   pipe_valid;
+  logic [2:0]   pipe_row      [3];
+  logic [1:0]   pipe_lane     [3];
+  logic [7:0]   pipe_address  [3];
+  logic [2:0]   pipe_row_end;
+  logic [2:0]   pipe_page_end;
+  logic [2:0]   pipe_top;
+
+  logic        line_enable;
+  logic        line_write;
+  logic        line_read;
+  logic        line_store;
+  logic [7:0]  line_address;
+  logic [63:0] line_wdata;
+  logic [63:0] line_wmask;
+  logic [63:0] line_rdata;
+  logic [63:0] line_captured;
+  logic [15:0] line_rows;
+
+  assign in_flight     = {2'd0, pipe_valid[0]} + {2'd0, pipe_valid[1]} + {2'd0, pipe_valid[2]};
+  assign fetch_row_end = fetch_block == fetch_width - 10'd1;
+  assign fetch_issue   = (fetch_state == FETCH_RUN) & ((queue_count + in_flight) < 3'(DEPTH));
+
+  assign read_valid   = fetch_issue;
+  assign read_address = fetch_block;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_state     <= FETCH_IDLE;
+      fetch_width     <= 10'd0;
+      fetch_page_last <= 1'b0;
+      fetch_top       <= 1'b0;
+      fetch_row       <= 3'd0;
+      fetch_block     <= 10'd0;
+      page_continues  <= 1'b0;
+      page_start      <= 1'b0;
+      strip_done      <= 1'b0;
+    end else begin
+      page_start <= 1'b0;
+      strip_done <= 1'b0;
+
+      case (fetch_state)
+        // strip_done is still high for one cycle after the drain
+        FETCH_IDLE: begin
+          if (strip_valid & ~strip_done) begin
+            fetch_width     <= strip_width;
+            fetch_page_last <= strip_last;
+            fetch_top       <= ~page_continues;
+            fetch_row       <= 3'd0;
+            fetch_block     <= 10'd0;
+            if (page_continues) begin
+              fetch_state <= FETCH_RUN;
+            end else begin
+              fetch_state <= FETCH_START;
+            end
+          end
+        end
+
+        // A new page clears the coder's contexts first
+        FETCH_START: begin
+          if (queue_idle & ~coder_busy) begin
+            page_start     <= 1'b1;
+            page_continues <= 1'b1;
+            fetch_state <= FETCH_RUN;
+          end
+        end
+
+        FETCH_RUN: begin
+          if (fetch_issue) begin
+            if (fetch_row_end) begin
+              fetch_block <= 10'd0;
+              fetch_row   <= fetch_row + 3'd1;
+              if (fetch_row == 3'd7) begin
+                fetch_state <= FETCH_DRAIN;
+              end
+            end else begin
+              fetch_block <= fetch_block + 10'd1;
+            end
+          end
+        end
+
+        // The line buffer port must be free before the next strip reads it
+        FETCH_DRAIN: begin
+          if (pipe_valid == 3'd0 && !line_enable) begin
+            strip_done     <= 1'b1;
+            page_continues <= ~fetch_page_last;
+            fetch_state    <= FETCH_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe_valid <= 3'd0;
+    end else begin
+      pipe_valid <= {pipe_valid[1:0], fetch_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pipe_row[0]      <= fetch_row;
+    pipe_lane[0]     <= fetch_block[1:0];
+    pipe_address[0]  <= fetch_block[9:2];
+    pipe_row_end[0]  <= fetch_row_end;
+    pipe_page_end[0] <= fetch_row_end & (fetch_row == 3'd7) & fetch_page_last;
+    pipe_top[0]      <= fetch_top;
+    for (int stage = 1; stage < 3; stage++) begin
+      pipe_row[stage]      <= pipe_row[stage - 1];
+      pipe_lane[stage]     <= pipe_lane[stage - 1];
+      pipe_address[stage]  <= pipe_address[stage - 1];
+      pipe_row_end[stage]  <= pipe_row_end[stage - 1];
+      pipe_page_end[stage] <= pipe_page_end[stage - 1];
+      pipe_top[stage]      <= pipe_top[stage - 1];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Line buffer of rows 6 and 7 of the previous strip
+  // --------------------------------------------------------------------------
+  // Word w holds blocks 4w to 4w+3; block 4w+k sits at bits 16k (row 6) and
+  // 16k+8 (row 7). Rows 0 and 1 read it, row 7 rewrites it afterwards.
+  assign line_read  = fetch_issue & (fetch_row < 3'd2) & ~fetch_top;
+  assign line_store = pipe_valid[2] & (pipe_row[2] == 3'd7);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_enable <= 1'b0;
+      line_write  <= 1'b0;
+    end else begin
+      line_enable <= line_read | line_store;
+      line_write  <= line_store;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_store) begin
+      line_address <= pipe_address[2];
+      line_wdata   <= {4{read_data[63:48]}};
+      line_wmask   <= 64'hFFFF << {pipe_lane[2], 4'd0};
+    end else if (line_read) begin
+      line_address <= fetch_block[9:2];
+    end
+  end
+
+  sram_1p_256x64 u_line_buffer (
+    .clk        (clk),
+    .shift_mode (shift_mode),
+    .enable     (line_enable),
+    .write      (line_write),
+    .read       (~line_write),
+    .addr       (line_address),
+    .wdata      (line_wdata),
+    .wmask      (line_wmask),
+    .rdata      (line_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    line_captured <= line_rdata;
+  end
+
+  assign line_rows = pipe_top[2] ? 16'd0 : line_captured[{pipe_lane[2], 4'd0} +: 16];
+
+  // --------------------------------------------------------------------------
+  // Record of one block row and the two rows above it
+  // --------------------------------------------------------------------------
+  logic [7:0] record_current;
+  logic [7:0] record_above1;
+  logic [7:0] record_above2;
+
+  always_comb begin
+    record_current = read_data[{pipe_row[2], 3'd0} +: 8];
+    case (pipe_row[2])
+      3'd0: begin
+        record_above1 = line_rows[15:8];
+        record_above2 = line_rows[7:0];
+      end
+      3'd1: begin
+        record_above1 = read_data[7:0];
+        record_above2 = line_rows[15:8];
+      end
+      default: begin
+        record_above1 = read_data[{pipe_row[2] - 3'd1, 3'd0} +: 8];
+        record_above2 = read_data[{pipe_row[2] - 3'd2, 3'd0} +: 8];
+      end
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Record queue, shifting toward entry 0
+  // --------------------------------------------------------------------------
+  logic [7:0] queue_current [DEPTH];
+  logic [7:0] queue_above1  [DEPTH];
+  logic [7:0] queue_above2  [DEPTH];
+  logic       queue_row_end [DEPTH];
+  logic       queue_page_end [DEPTH];
+
+  logic       push;
+  logic       pop;
+  logic [2:0] push_index;
+
+  assign push       = pipe_valid[2];
+  assign push_index = queue_count - {2'd0, pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= 3'd0;
+    end else begin
+      queue_count <= queue_count + {2'd0, push} - {2'd0, pop};
+    end
+  end
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_queue
+    always_ff @(posedge clk) begin
+      if (push && push_index == 3'(entry)) begin
+        queue_current[entry]  <= record_current;
+        queue_above1[entry]   <= record_above1;
+        queue_above2[entry]   <= record_above2;
+        queue_row_end[entry]  <= pipe_row_end[2];
+        queue_page_end[entry] <= pipe_page_end[2];
+      end else if (pop) begin
+        if (entry < DEPTH - 1) begin
+          queue_current[entry]  <= queue_current[entry + 1];
+          queue_above1[entry]   <= queue_above1[entry + 1];
+          queue_above2[entry]   <= queue_above2[entry + 1];
+          queue_row_end[entry]  <= queue_row_end[entry + 1];
+          queue_page_end[entry] <= queue_page_end[entry + 1];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Template windows around pixel x of the head record
+  // --------------------------------------------------------------------------
+  // window1 holds x-2..x+2 of row y-1, window2 x-1..x+1 of row y-2 and
+  // window0 x-2..x-1 of row y, bit 0 leftmost.
+  logic [2:0]  column;
+  logic        window_ready;
+  logic [4:0]  window1;
+  logic [2:0]  window2;
+  logic [1:0]  window0;
+
+  logic        head_valid;
+  logic        next_valid;
+  logic        need_next;
+  logic        output_free;
+  logic        emit;
+  logic [15:0] above1_span;
+  logic [15:0] above2_span;
+  logic        current_bit;
+
+  assign head_valid  = queue_count != 3'd0;
+  assign next_valid  = queue_count > 3'd1;
+  assign need_next   = ~queue_row_end[0] & (column >= 3'd5);
+  assign output_free = ~dec_valid | dec_ready;
+  assign emit        = window_ready & head_valid & (~need_next | next_valid) & output_free;
+  assign pop         = emit & (column == 3'd7);
+  assign queue_idle  = ~head_valid & ~dec_valid & (in_flight == 3'd0);
+
+  // Pixels right of the row are 0
+  assign above1_span = {queue_row_end[0] ? 8'd0 : queue_above1[1], queue_above1[0]};
+  assign above2_span = {queue_row_end[0] ? 8'd0 : queue_above2[1], queue_above2[0]};
+  assign current_bit = queue_current[0][column];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column       <= 3'd0;
+      window_ready <= 1'b0;
+      window1      <= 5'd0;
+      window2      <= 3'd0;
+      window0      <= 2'd0;
+    end else if (!window_ready) begin
+      // Row start: pixels left of the row are 0
+      if (head_valid) begin
+        column       <= 3'd0;
+        window_ready <= 1'b1;
+        window1      <= {queue_above1[0][2:0], 2'd0};
+        window2      <= {queue_above2[0][1:0], 1'd0};
+        window0      <= 2'd0;
+      end
+    end else if (emit) begin
+      column  <= column + 3'd1;
+      window1 <= {above1_span[{1'b0, column} + 4'd3], window1[4:1]};
+      window2 <= {above2_span[{1'b0, column} + 4'd2], window2[2:1]};
+      window0 <= {current_bit, window0[1]};
+      if (column == 3'd7 && queue_row_end[0]) begin
+        window_ready <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_valid   <= 1'b0;
+      dec_context <= 10'd0;
+      dec_bit     <= 1'b0;
+      dec_last    <= 1'b0;
+    end else if (output_free) begin
+      dec_valid   <= emit;
+      dec_context <= {window2[0], window2[1], window2[2],
+                      window1[0], window1[1], window1[2], window1[3], window1[4],
+                      window0[0], window0[1]};
+      dec_bit     <= current_bit;
+      dec_last    <= queue_page_end[0] & (column == 3'd7);
+    end
+  end
+
+endmodule

@@ -1,0 +1,242 @@
+// ============================================================================
+// packetizer.sv  Output packets in 16-bit words
+// ============================================================================
+
+module packetizer (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Page start and status packets
+  input  logic        control_valid,
+  input  logic        control_status,
+  input  logic [31:0] control_payload,
+  output logic        control_ready,
+
+  // Colors and page end marker
+  input  logic        color_valid,
+  input  logic        color_end,
+  input  logic [1:0]  color_flags,
+  input  logic [23:0] color_foreground,
+  input  logic [23:0] color_background,
+  input  logic [11:0] color_strips,
+  input  logic        color_short,
+  output logic        color_ready,
+
+  // Coded mask bytes
+  input  logic        byte_valid,
+  input  logic [7:0]  byte_data,
+  input  logic        byte_last,
+  output logic        byte_ready,
+
+  // Output FIFO
+  output logic        fifo_valid,
+  output logic [15:0] fifo_word,
+  input  logic        fifo_ready,
+
+  output logic        page_end_written,
+  output logic        busy
+);
+
+  localparam logic [7:0] HEADER_PAGE_START = 8'h25;
+  localparam logic [7:0] HEADER_COLOR      = 8'h47;
+  localparam logic [2:0] TYPE_MASK         = 3'd3;
+  localparam logic [7:0] HEADER_PAGE_END   = 8'h83;
+  localparam logic [7:0] HEADER_STATUS     = 8'hA5;
+
+  // --------------------------------------------------------------------------
+  // Coded byte queue
+  // --------------------------------------------------------------------------
+  logic [7:0] queue [16];
+  logic [3:0] queue_write;
+  logic [3:0] queue_read;
+  logic [4:0] queue_count;
+  logic       segment_last;
+  logic       byte_push;
+  logic [1:0] byte_pop;
+
+  assign byte_ready = queue_count != 5'd16;
+  assign byte_push  = byte_valid & byte_ready;
+
+  always_ff @(posedge clk) begin
+    if (byte_push) begin
+      queue[queue_write] <= byte_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Packet engine
+  // --------------------------------------------------------------------------
+  // A packet is taken only while the engine is idle, so no ready signal
+  // depends on the output FIFO. A fixed packet is loaded whole and shifted
+  // out; a mask packet takes its bytes from the queue as it goes.
+  logic        active;
+  logic        mask_packet;
+  logic        mask_header;
+  logic        end_packet;
+  logic [63:0] fixed_words;
+  logic [1:0]  fixed_left;
+  logic [3:0]  mask_length;
+  logic [3:0]  mask_left;
+
+  logic        output_free;
+  logic        emit;
+  logic        segment_done;
+  logic        mask_ready;
+  logic [3:0]  mask_waiting;
+  logic        pick_control;
+  logic        pick_end;
+  logic        pick_mask;
+  logic        pick_color;
+  logic [7:0]  byte_first;
+  logic [7:0]  byte_second;
+
+  assign output_free  = ~fifo_valid | fifo_ready;
+  assign emit         = output_free & active;
+  assign segment_done = segment_last & (queue_count == 5'd0);
+  assign mask_ready   = (queue_count >= 5'd15) | (segment_last & (queue_count != 5'd0));
+  assign mask_waiting = (queue_count >= 5'd15) ? 4'd15 : queue_count[3:0];
+  assign byte_first   = queue[queue_read];
+  assign byte_second  = queue[queue_read + 4'd1];
+
+  // Priority goes control, page end, mask, color. A page end waits for the
+  // last mask packet, so it never meets a waiting mask packet.
+  assign pick_control = ~active & control_valid;
+  assign pick_end     = ~active & ~control_valid & color_valid & color_end
+                      & ((color_strips == 12'd0) | segment_done);
+  assign pick_mask    = ~active & ~control_valid & mask_ready;
+  assign pick_color   = ~active & ~control_valid & color_valid & ~color_end & ~mask_ready;
+
+  assign control_ready = pick_control;
+  assign color_ready   = pick_end | pick_color;
+
+  always_comb begin
+    byte_pop = 2'd0;
+    if (emit & mask_packet) begin
+      byte_pop = (mask_header | (mask_left == 4'd1)) ? 2'd1 : 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write  <= 4'd0;
+      queue_read   <= 4'd0;
+      queue_count  <= 5'd0;
+      segment_last <= 1'b0;
+    end else begin
+      if (byte_push) begin
+        queue_write <= queue_write + 4'd1;
+      end
+      queue_read  <= queue_read + {2'd0, byte_pop};
+      queue_count <= queue_count + {4'd0, byte_push} - {3'd0, byte_pop};
+      if (byte_push & byte_last) begin
+        segment_last <= 1'b1;
+      end else if (pick_end) begin
+        segment_last <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active      <= 1'b0;
+      mask_packet <= 1'b0;
+      mask_header <= 1'b0;
+      end_packet  <= 1'b0;
+      fixed_left  <= 2'd0;
+      mask_length <= 4'd0;
+      mask_left   <= 4'd0;
+    end else if (emit) begin
+      if (mask_packet) begin
+        if (mask_header) begin
+          mask_header <= 1'b0;
+          active      <= mask_left != 4'd0;
+        end else begin
+          mask_left <= (mask_left == 4'd1) ? 4'd0 : mask_left - 4'd2;
+          active    <= mask_left > 4'd2;
+        end
+      end else begin
+        fixed_left <= fixed_left - 2'd1;
+        active     <= fixed_left != 2'd0;
+      end
+    end else if (pick_control | pick_end | pick_color) begin
+      active      <= 1'b1;
+      mask_packet <= 1'b0;
+      end_packet  <= pick_end;
+      if (pick_end) begin
+        fixed_left <= 2'd1;
+      end else if (pick_control) begin
+        fixed_left <= 2'd2;
+      end else begin
+        fixed_left <= 2'd3;
+      end
+    end else if (pick_mask) begin
+      active      <= 1'b1;
+      mask_packet <= 1'b1;
+      mask_header <= 1'b1;
+      end_packet  <= 1'b0;
+      mask_length <= mask_waiting;
+      mask_left   <= mask_waiting - 4'd1;
+    end
+  end
+
+  // Fixed packets, header word first; fixed_left counts the words after it
+  always_ff @(posedge clk) begin
+    if (emit & ~mask_packet) begin
+      fixed_words <= {fixed_words[47:0], 16'd0};
+    end else if (pick_control) begin
+      if (control_status) begin
+        fixed_words <= {HEADER_STATUS, 4'd0, control_payload[31:28],
+                        4'd0, control_payload[27:24], control_payload[23:16],
+                        control_payload[15:0], 16'd0};
+      end else begin
+        fixed_words <= {HEADER_PAGE_START, 8'd0,
+                        3'd0, control_payload[24:20], control_payload[19:12],
+                        4'd0, control_payload[11:8], control_payload[7:0], 16'd0};
+      end
+    end else if (pick_end) begin
+      fixed_words <= {HEADER_PAGE_END, 7'd0, color_short, 4'd0, color_strips, 32'd0};
+    end else if (pick_color) begin
+      fixed_words <= {HEADER_COLOR, 6'd0, color_flags, color_foreground, color_background};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Output word register
+  // --------------------------------------------------------------------------
+  logic [15:0] word;
+  logic        word_page_end;
+
+  always_comb begin
+    if (!mask_packet) begin
+      word          = fixed_words[63:48];
+      word_page_end = end_packet & (fixed_left == 2'd0);
+    end else if (mask_header) begin
+      word          = {TYPE_MASK, 1'b0, mask_length, byte_first};
+      word_page_end = 1'b0;
+    end else begin
+      word          = {byte_first, (mask_left == 4'd1) ? 8'd0 : byte_second};
+      word_page_end = 1'b0;
+    end
+  end
+
+  logic fifo_page_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_valid       <= 1'b0;
+      fifo_word        <= 16'd0;
+      fifo_page_end    <= 1'b0;
+      page_end_written <= 1'b0;
+    end else begin
+      if (output_free) begin
+        fifo_valid    <= active;
+        fifo_word     <= word;
+        fifo_page_end <= word_page_end;
+      end
+      page_end_written <= fifo_valid & fifo_ready & fifo_page_end;
+    end
+  end
+
+  assign busy = active | fifo_valid | (queue_count != 5'd0);
+
+endmodule

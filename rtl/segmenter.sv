@@ -1,0 +1,586 @@
+// ============================================================================
+// segmenter.sv  Block buffer, luma range, classes and colors
+// ============================================================================
+
+module segmenter #(
+  parameter int LANES = 2
+) (
+  input  logic        clk,
+  input  logic [7:0]  clk_row,
+  input  logic        clk_classifier,
+  input  logic        clk_colors,
+  input  logic        rst_n,
+
+  // Commands from the configuration decoder
+  input  logic        segment_valid,
+  input  logic [1:0]  segment_kind,
+  input  logic [23:0] segment_data,
+  input  logic [7:0]  segment_threshold,
+  input  logic        segment_page_last,
+  output logic        segment_ready,
+
+  // Mask buffer
+  input  logic [1:0]  half_free,
+  output logic        mask_write_valid,
+  output logic        mask_write_half,
+  output logic [9:0]  mask_write_address,
+  output logic [63:0] mask_write_data,
+  output logic        mask_commit_valid,
+  output logic        mask_commit_half,
+  output logic [9:0]  mask_commit_width,
+  output logic        mask_commit_last,
+
+  // Colors and page end marker
+  output logic        color_valid,
+  output logic        color_end,
+  output logic [1:0]  color_flags,
+  output logic [23:0] color_foreground,
+  output logic [23:0] color_background,
+  output logic [11:0] color_strips,
+  output logic        color_short,
+  input  logic        color_ready
+);
+
+  localparam int GROUPS     = 64 / LANES;
+  localparam int GROUP_BITS = $clog2(GROUPS);
+
+  localparam logic [1:0] KIND_PIXEL = 2'd0;
+  localparam logic [1:0] KIND_OPEN  = 2'd1;
+  localparam logic [1:0] KIND_CLOSE = 2'd2;
+
+  typedef enum logic [1:0] {
+    SLOT_EMPTY,
+    SLOT_FILLING,
+    SLOT_WAIT,
+    SLOT_READY
+  } slot_state_t;
+
+  typedef enum logic [1:0] {
+    ITEM_NORMAL,
+    ITEM_FILLER,
+    ITEM_END
+  } item_t;
+
+  typedef enum logic [1:0] {
+    INPUT_IDLE,
+    INPUT_ACTIVE,
+    INPUT_FILLER,
+    INPUT_END
+  } input_state_t;
+
+  // --------------------------------------------------------------------------
+  // Slot state of both block buffers
+  // --------------------------------------------------------------------------
+  slot_state_t slot_state      [2];
+  item_t       slot_item       [2];
+  logic        slot_strip_end  [2];
+  logic        slot_page_last  [2];
+  logic [7:0]  slot_threshold  [2];
+  logic        slot_flat       [2];
+  logic [7:0]  slot_level      [2];
+
+  // --------------------------------------------------------------------------
+  // Page position on the input side
+  // --------------------------------------------------------------------------
+  input_state_t input_state;
+  logic [9:0]   width_blocks;
+  logic [9:0]   last_block;
+  logic [5:0]   fill_count;
+  logic [9:0]   block_index;
+  logic [11:0]  strips_received;
+  logic         short_page;
+  logic         fill_slot;
+
+  logic         block_last;
+  logic         slot_open;
+  logic         slot_empty;
+  logic         take_pixel;
+  logic         take_open;
+  logic         take_close;
+  logic         place_filler;
+  logic         place_end;
+  logic         strip_continues;
+
+  assign block_last = block_index == last_block;
+  assign slot_open  = (slot_state[fill_slot] == SLOT_EMPTY) | (slot_state[fill_slot] == SLOT_FILLING);
+  assign slot_empty = slot_state[fill_slot] == SLOT_EMPTY;
+
+  assign segment_ready = (input_state == INPUT_IDLE)
+                       | ((input_state == INPUT_ACTIVE) & ((segment_kind != KIND_PIXEL) | slot_open));
+
+  assign take_open    = segment_valid & (input_state == INPUT_IDLE) & (segment_kind == KIND_OPEN);
+  assign take_pixel   = segment_valid & (input_state == INPUT_ACTIVE) & (segment_kind == KIND_PIXEL) & slot_open;
+  assign take_close   = segment_valid & (input_state == INPUT_ACTIVE) & (segment_kind == KIND_CLOSE);
+  assign place_filler = (input_state == INPUT_FILLER) & slot_empty;
+  assign place_end    = (input_state == INPUT_END) & slot_empty;
+
+  // The first pixel of a later strip tells that the strip before it was not
+  // the page's last, so that strip can be handed to the coder.
+  assign strip_continues = take_pixel & (fill_count == 6'd0) & (block_index == 10'd0) & (strips_received != 12'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_state     <= INPUT_IDLE;
+      width_blocks    <= 10'd0;
+      last_block      <= 10'd0;
+      fill_count      <= 6'd0;
+      block_index     <= 10'd0;
+      strips_received <= 12'd0;
+      short_page      <= 1'b0;
+      fill_slot       <= 1'b0;
+    end else begin
+      if (take_open) begin
+        input_state     <= INPUT_ACTIVE;
+        width_blocks    <= segment_data[9:0];
+        last_block      <= segment_data[9:0] - 10'd1;
+        fill_count      <= 6'd0;
+        block_index     <= 10'd0;
+        strips_received <= 12'd0;
+        short_page      <= 1'b0;
+      end
+
+      if (take_pixel) begin
+        fill_count <= fill_count + 6'd1;
+        if (fill_count == 6'd63) begin
+          fill_slot <= ~fill_slot;
+          if (block_last) begin
+            block_index     <= 10'd0;
+            strips_received <= strips_received + 12'd1;
+          end else begin
+            block_index <= block_index + 10'd1;
+          end
+          if (segment_page_last) begin
+            input_state <= INPUT_END;
+          end
+        end
+      end
+
+      // An early close drops the incomplete block and fills out a started strip
+      if (take_close) begin
+        short_page  <= 1'b1;
+        fill_count  <= 6'd0;
+        if ((block_index != 10'd0) | (fill_count != 6'd0)) begin
+          input_state <= INPUT_FILLER;
+        end else begin
+          input_state <= INPUT_END;
+        end
+      end
+
+      if (place_filler) begin
+        fill_slot <= ~fill_slot;
+        if (block_last) begin
+          block_index     <= 10'd0;
+          strips_received <= strips_received + 12'd1;
+          input_state     <= INPUT_END;
+        end else begin
+          block_index <= block_index + 10'd1;
+        end
+      end
+
+      if (place_end) begin
+        fill_slot   <= ~fill_slot;
+        input_state <= INPUT_IDLE;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Buffer write, one cycle after the pixel is taken
+  // --------------------------------------------------------------------------
+  logic        write_valid;
+  logic        write_slot;
+  logic [5:0]  write_index;
+  logic [23:0] write_pixel;
+  logic        write_first;
+  logic        write_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= take_pixel;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_pixel) begin
+      write_slot  <= fill_slot;
+      write_index <= fill_count;
+      write_pixel <= segment_data;
+      write_first <= fill_count == 6'd0;
+      write_last  <= fill_count == 6'd63;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Luma range of the filling block
+  // --------------------------------------------------------------------------
+  logic [15:0] input_sum;
+  logic [15:0] input_carry;
+
+  segmenter_luma u_input_luma (
+    .pixel (write_pixel),
+    .sum   (input_sum),
+    .carry (input_carry)
+  );
+
+  logic        range_a_valid;
+  logic        range_a_first;
+  logic        range_a_last;
+  logic        range_a_slot;
+  logic [15:0] range_a_sum;
+  logic [15:0] range_a_carry;
+
+  logic        range_b_valid;
+  logic        range_b_first;
+  logic        range_b_last;
+  logic        range_b_slot;
+  logic [15:0] range_b_luma;
+
+  logic        range_c_done;
+  logic        range_c_slot;
+  logic [7:0]  range_minimum;
+  logic [7:0]  range_maximum;
+
+  logic        range_d_done;
+  logic        range_d_slot;
+  logic [7:0]  range_d_spread;
+  logic [8:0]  range_d_middle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      range_a_valid <= 1'b0;
+      range_b_valid <= 1'b0;
+      range_c_done  <= 1'b0;
+      range_d_done  <= 1'b0;
+    end else begin
+      range_a_valid <= write_valid;
+      range_b_valid <= range_a_valid;
+      range_c_done  <= range_b_valid & range_b_last;
+      range_d_done  <= range_c_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    range_a_first <= write_first;
+    range_a_last  <= write_last;
+    range_a_slot  <= write_slot;
+    range_a_sum   <= input_sum;
+    range_a_carry <= input_carry;
+
+    range_b_first <= range_a_first;
+    range_b_last  <= range_a_last;
+    range_b_slot  <= range_a_slot;
+    range_b_luma  <= range_a_sum + range_a_carry;
+
+    if (range_b_valid) begin
+      range_c_slot <= range_b_slot;
+      if (range_b_first || range_b_luma[15:8] < range_minimum) begin
+        range_minimum <= range_b_luma[15:8];
+      end
+      if (range_b_first || range_b_luma[15:8] > range_maximum) begin
+        range_maximum <= range_b_luma[15:8];
+      end
+    end
+
+    range_d_slot   <= range_c_slot;
+    range_d_spread <= range_maximum - range_minimum;
+    range_d_middle <= {1'b0, range_minimum} + {1'b0, range_maximum} + 9'd1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Issue of one group of LANES pixels per cycle
+  // --------------------------------------------------------------------------
+  logic                  drain_slot;
+  logic                  issue_active;
+  logic                  issue_slot;
+  logic [GROUP_BITS-1:0] issue_group;
+  logic                  issue_filler;
+  logic                  issue_flat;
+  logic [7:0]            issue_level;
+  logic [9:0]            next_block;
+  logic                  next_half;
+  logic [1:0]            in_flight;
+
+  logic                  issue_last_group;
+  logic                  head_ready;
+  logic                  start_block;
+  logic                  start_end;
+  logic                  color_taken;
+
+  // Block record from issue to the end of the classifier
+  logic [9:0]            issue_address;
+  logic                  issue_half;
+  logic                  issue_strip_end;
+  logic                  issue_page_last;
+  logic [9:0]            tail_address;
+  logic                  tail_half;
+  logic                  tail_strip_end;
+  logic                  tail_page_last;
+  logic                  tail_filler;
+  logic                  tail_flat;
+
+  assign issue_last_group = issue_active & (issue_group == GROUP_BITS'(GROUPS - 1));
+  assign head_ready       = slot_state[drain_slot] == SLOT_READY;
+
+  // At most two blocks between issue and the packetizer, so the dividers and
+  // the color register are always free when a block's sums arrive.
+  assign start_block = head_ready & (slot_item[drain_slot] != ITEM_END)
+                     & (~issue_active | issue_last_group)
+                     & (in_flight < 2'd2)
+                     & ((next_block != 10'd0) | half_free[next_half]);
+
+  assign start_end   = head_ready & (slot_item[drain_slot] == ITEM_END)
+                     & ~issue_active & (in_flight == 2'd0);
+
+  assign color_taken = color_valid & color_ready & ~color_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_slot   <= 1'b0;
+      issue_active <= 1'b0;
+      issue_slot   <= 1'b0;
+      issue_group  <= '0;
+      next_block   <= 10'd0;
+      next_half    <= 1'b0;
+      in_flight    <= 2'd0;
+    end else begin
+      if (start_block) begin
+        drain_slot   <= ~drain_slot;
+        issue_active <= 1'b1;
+        issue_slot   <= drain_slot;
+        issue_group  <= '0;
+        if (slot_strip_end[drain_slot]) begin
+          next_block <= 10'd0;
+          next_half  <= ~next_half;
+        end else begin
+          next_block <= next_block + 10'd1;
+        end
+      end else if (issue_last_group) begin
+        issue_active <= 1'b0;
+      end else if (issue_active) begin
+        issue_group <= issue_group + 1'b1;
+      end
+
+      if (start_end) begin
+        drain_slot <= ~drain_slot;
+      end
+
+      in_flight <= in_flight + {1'b0, start_block} - {1'b0, color_taken};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_block) begin
+      issue_filler    <= slot_item[drain_slot] == ITEM_FILLER;
+      issue_flat      <= slot_flat[drain_slot];
+      issue_level     <= slot_level[drain_slot];
+      issue_address   <= next_block;
+      issue_half      <= next_half;
+      issue_strip_end <= slot_strip_end[drain_slot];
+      issue_page_last <= slot_page_last[drain_slot];
+    end
+    if (issue_last_group) begin
+      tail_address   <= issue_address;
+      tail_half      <= issue_half;
+      tail_strip_end <= issue_strip_end;
+      tail_page_last <= issue_page_last;
+      tail_filler    <= issue_filler;
+      tail_flat      <= issue_flat | issue_filler;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot bookkeeping
+  // --------------------------------------------------------------------------
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_state[slot]     <= SLOT_EMPTY;
+        slot_item[slot]      <= ITEM_NORMAL;
+        slot_strip_end[slot] <= 1'b0;
+        slot_page_last[slot] <= 1'b0;
+      end else begin
+        if (take_pixel && fill_slot == slot[0]) begin
+          if (fill_count == 6'd63) begin
+            slot_state[slot]     <= SLOT_WAIT;
+            slot_item[slot]      <= ITEM_NORMAL;
+            slot_strip_end[slot] <= block_last;
+            slot_page_last[slot] <= segment_page_last;
+          end else begin
+            slot_state[slot] <= SLOT_FILLING;
+          end
+        end
+        if (take_close && fill_slot == slot[0] && slot_state[slot] == SLOT_FILLING) begin
+          slot_state[slot] <= SLOT_EMPTY;
+        end
+        if (place_filler && fill_slot == slot[0]) begin
+          slot_state[slot]     <= SLOT_READY;
+          slot_item[slot]      <= ITEM_FILLER;
+          slot_strip_end[slot] <= block_last;
+          slot_page_last[slot] <= block_last;
+        end
+        if (place_end && fill_slot == slot[0]) begin
+          slot_state[slot] <= SLOT_READY;
+          slot_item[slot]  <= ITEM_END;
+        end
+        if (range_d_done && range_d_slot == slot[0]) begin
+          slot_state[slot] <= SLOT_READY;
+        end
+        if ((issue_last_group && issue_slot == slot[0]) || (start_end && drain_slot == slot[0])) begin
+          slot_state[slot] <= SLOT_EMPTY;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take_pixel && fill_slot == slot[0] && fill_count == 6'd0) begin
+        slot_threshold[slot] <= segment_threshold;
+      end
+      if (range_d_done && range_d_slot == slot[0]) begin
+        slot_flat[slot]  <= range_d_spread < slot_threshold[slot];
+        slot_level[slot] <= range_d_middle[8:1];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Block buffer rows
+  // --------------------------------------------------------------------------
+  // A fill shifts the pixel into chain (index mod LANES) of its slot; a drain
+  // shifts every chain of the slot, and the lanes read the heads in row 0.
+  logic [2*LANES-1:0]    buffer_shift;
+  logic [2*LANES*24-1:0] chain_link [9];
+  logic [LANES*24-1:0]   group_pixels;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_shift_slot
+    for (genvar chain = 0; chain < LANES; chain++) begin : g_shift_chain
+      assign buffer_shift[slot*LANES + chain] = (write_valid & (write_slot == slot[0]) & ((32'(write_index) % LANES) == chain))
+                                              | (issue_active & ~issue_filler & (issue_slot == slot[0]));
+    end
+  end
+
+  assign chain_link[8] = {2*LANES{write_pixel}};
+
+  for (genvar row = 0; row < 8; row++) begin : g_row
+    segmenter_buffer_row #(
+      .LANES (LANES)
+    ) u_row (
+      .clk       (clk_row[row]),
+      .shift     (buffer_shift),
+      .shift_in  (chain_link[row + 1]),
+      .shift_out (chain_link[row])
+    );
+  end
+
+  assign group_pixels = issue_slot ? chain_link[0][LANES*24 +: LANES*24] : chain_link[0][0 +: LANES*24];
+
+  // --------------------------------------------------------------------------
+  // Classifier
+  // --------------------------------------------------------------------------
+  logic        mask_done;
+  logic [63:0] mask_word;
+  logic        sums_done;
+  logic [41:0] foreground_sum;
+  logic [41:0] background_sum;
+  logic [6:0]  foreground_count;
+
+  segmenter_classifier #(
+    .LANES (LANES)
+  ) u_classifier (
+    .clk              (clk_classifier),
+    .rst_n            (rst_n),
+    .group_valid      (issue_active),
+    .group_first      (issue_group == '0),
+    .group_last       (issue_last_group),
+    .group_flat       (issue_flat),
+    .group_filler     (issue_filler),
+    .group_level      (issue_level),
+    .group_pixels     (group_pixels),
+    .mask_done        (mask_done),
+    .mask_word        (mask_word),
+    .sums_done        (sums_done),
+    .foreground_sum   (foreground_sum),
+    .background_sum   (background_sum),
+    .foreground_count (foreground_count)
+  );
+
+  assign mask_write_valid   = mask_done;
+  assign mask_write_half    = tail_half;
+  assign mask_write_address = tail_address;
+  assign mask_write_data    = mask_word;
+
+  // --------------------------------------------------------------------------
+  // Strip hand-over to the mask buffer
+  // --------------------------------------------------------------------------
+  // A finished strip waits until the stream shows whether it ends the page:
+  // a page-last block, the first pixel of the next strip, or the page end
+  // marker.
+  logic       commit_pending;
+  logic       pending_half;
+  logic       pending_last;
+  logic [1:0] continue_count;
+  logic       commit_fire;
+  logic       commit_continue;
+
+  assign commit_continue = ~pending_last & (continue_count != 2'd0);
+  assign commit_fire     = commit_pending & (pending_last | commit_continue | start_end);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_pending    <= 1'b0;
+      pending_half      <= 1'b0;
+      pending_last      <= 1'b0;
+      continue_count    <= 2'd0;
+      mask_commit_valid <= 1'b0;
+      mask_commit_half  <= 1'b0;
+      mask_commit_width <= 10'd0;
+      mask_commit_last  <= 1'b0;
+    end else begin
+      if (mask_done & tail_strip_end) begin
+        commit_pending <= 1'b1;
+        pending_half   <= tail_half;
+        pending_last   <= tail_page_last;
+      end else if (commit_fire) begin
+        commit_pending <= 1'b0;
+      end
+
+      if (take_open) begin
+        continue_count <= 2'd0;
+      end else begin
+        continue_count <= continue_count + {1'b0, strip_continues} - {1'b0, commit_fire & commit_continue};
+      end
+
+      mask_commit_valid <= commit_fire;
+      mask_commit_half  <= pending_half;
+      mask_commit_width <= width_blocks;
+      mask_commit_last  <= pending_last | ~commit_continue;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Colors
+  // --------------------------------------------------------------------------
+  segmenter_colors u_colors (
+    .clk              (clk_colors),
+    .rst_n            (rst_n),
+    .sums_done        (sums_done),
+    .foreground_sum   (foreground_sum),
+    .background_sum   (background_sum),
+    .foreground_count (foreground_count),
+    .block_flat       (tail_flat),
+    .block_filler     (tail_filler),
+    .end_load         (start_end),
+    .end_strips       (strips_received),
+    .end_short        (short_page),
+    .color_valid      (color_valid),
+    .color_end        (color_end),
+    .color_flags      (color_flags),
+    .color_foreground (color_foreground),
+    .color_background (color_background),
+    .color_strips     (color_strips),
+    .color_short      (color_short),
+    .color_ready      (color_ready)
+  );
+
+endmodule

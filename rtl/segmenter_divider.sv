@@ -1,0 +1,45 @@
+// ============================================================================
+// segmenter_divider.sv  Two quotient bits per cycle, 8-bit quotient
+// ============================================================================
+
+module segmenter_divider (
+  input  logic        clk,
+  input  logic        load,
+  input  logic        step,
+  input  logic [13:0] numerator,
+  input  logic [6:0]  divisor,
+  output logic [7:0]  quotient
+);
+
+  // The numerator is below 256 times the divisor, so the quotient fits in
+  // eight bits and the first partial remainder numerator[13:8] is below it.
+  logic [5:0] remainder;
+  logic [7:0] pending;
+
+  logic [6:0] partial_high;
+  logic       bit_high;
+  logic [5:0] remainder_high;
+  logic [6:0] partial_low;
+  logic       bit_low;
+  logic [5:0] remainder_low;
+
+  assign partial_high   = {remainder, pending[7]};
+  assign bit_high       = partial_high >= divisor;
+  assign remainder_high = bit_high ? 6'(partial_high - divisor) : partial_high[5:0];
+
+  assign partial_low    = {remainder_high, pending[6]};
+  assign bit_low        = partial_low >= divisor;
+  assign remainder_low  = bit_low ? 6'(partial_low - divisor) : partial_low[5:0];
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      remainder <= numerator[13:8];
+      pending   <= numerator[7:0];
+    end else if (step) begin
+      remainder <= remainder_low;
+      pending   <= {pending[5:0], 2'd0};
+      quotient  <= {quotient[5:0], bit_high, bit_low};
+    end
+  end
+
+endmodule
