@@ -50,7 +50,7 @@ module context_former (
   logic [2:0]   queue_count;
   logic         queue_idle;
   logic         fetch_row_end;
-  logic         fetch_issue;
+  logic         fetch_start;
 
   // Request, macro and capture stages of each read
   logic [2:0]   pipe_valid;
@@ -74,9 +74,9 @@ module context_former (
 
   assign in_flight     = {2'd0, pipe_valid[0]} + {2'd0, pipe_valid[1]} + {2'd0, pipe_valid[2]};
   assign fetch_row_end = fetch_block == fetch_width - 10'd1;
-  assign fetch_issue   = (fetch_state == FETCH_RUN) & ((queue_count + in_flight) < 3'(DEPTH));
+  assign fetch_start   = (fetch_state == FETCH_RUN) & ((queue_count + in_flight) < 3'(DEPTH));
 
-  assign read_valid   = fetch_issue;
+  assign read_valid   = fetch_start;
   assign read_address = fetch_block;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -121,7 +121,7 @@ module context_former (
         end
 
         FETCH_RUN: begin
-          if (fetch_issue) begin
+          if (fetch_start) begin
             if (fetch_row_end) begin
               fetch_block <= 10'd0;
               fetch_row   <= fetch_row + 3'd1;
@@ -150,7 +150,7 @@ module context_former (
     if (!rst_n) begin
       pipe_valid <= 3'd0;
     end else begin
-      pipe_valid <= {pipe_valid[1:0], fetch_issue};
+      pipe_valid <= {pipe_valid[1:0], fetch_start};
     end
   end
 
@@ -176,7 +176,7 @@ module context_former (
   // --------------------------------------------------------------------------
   // Word w holds blocks 4w to 4w+3; block 4w+k sits at bits 16k (row 6) and
   // 16k+8 (row 7). Rows 0 and 1 read it, row 7 rewrites it afterwards.
-  assign line_read  = fetch_issue & (fetch_row < 3'd2) & ~fetch_top;
+  assign line_read  = fetch_start & (fetch_row < 3'd2) & ~fetch_top;
   assign line_store = pipe_valid[2] & (pipe_row[2] == 3'd7);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -289,30 +289,30 @@ module segmenter #(
   end
 
   // --------------------------------------------------------------------------
-  // Issue of one group of LANES pixels per cycle
+  // Dispatch of one group of LANES pixels per cycle
   // --------------------------------------------------------------------------
   logic                  drain_slot;
-  logic                  issue_active;
-  logic                  issue_slot;
-  logic [GROUP_BITS-1:0] issue_group;
-  logic                  issue_filler;
-  logic                  issue_flat;
-  logic [7:0]            issue_level;
+  logic                  dispatch_active;
+  logic                  dispatch_slot;
+  logic [GROUP_BITS-1:0] dispatch_group;
+  logic                  dispatch_filler;
+  logic                  dispatch_flat;
+  logic [7:0]            dispatch_level;
   logic [9:0]            next_block;
   logic                  next_half;
   logic [1:0]            in_flight;
 
-  logic                  issue_last_group;
+  logic                  dispatch_last_group;
   logic                  head_ready;
   logic                  start_block;
   logic                  start_end;
   logic                  color_taken;
 
-  // Block record from issue to the end of the classifier
-  logic [9:0]            issue_address;
-  logic                  issue_half;
-  logic                  issue_strip_end;
-  logic                  issue_page_last;
+  // Block record from dispatch to the end of the classifier
+  logic [9:0]            dispatch_address;
+  logic                  dispatch_half;
+  logic                  dispatch_strip_end;
+  logic                  dispatch_page_last;
   logic [9:0]            tail_address;
   logic                  tail_half;
   logic                  tail_strip_end;
@@ -320,46 +320,46 @@ module segmenter #(
   logic                  tail_filler;
   logic                  tail_flat;
 
-  assign issue_last_group = issue_active & (issue_group == GROUP_BITS'(GROUPS - 1));
+  assign dispatch_last_group = dispatch_active & (dispatch_group == GROUP_BITS'(GROUPS - 1));
   assign head_ready       = slot_state[drain_slot] == SLOT_READY;
 
-  // At most two blocks between issue and the packetizer, so the dividers and
+  // At most two blocks between dispatch and the packetizer, so the dividers and
   // the color register are always free when a block's sums arrive.
   assign start_block = head_ready & (slot_item[drain_slot] != ITEM_END)
-                     & (~issue_active | issue_last_group)
+                     & (~dispatch_active | dispatch_last_group)
                      & (in_flight < 2'd2)
                      & ((next_block != 10'd0) | half_free[next_half]);
 
   assign start_end   = head_ready & (slot_item[drain_slot] == ITEM_END)
-                     & ~issue_active & (in_flight == 2'd0);
+                     & ~dispatch_active & (in_flight == 2'd0);
 
   assign color_taken = color_valid & color_ready & ~color_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_slot   <= 1'b0;
-      issue_active <= 1'b0;
-      issue_slot   <= 1'b0;
-      issue_group  <= '0;
+      dispatch_active <= 1'b0;
+      dispatch_slot   <= 1'b0;
+      dispatch_group  <= '0;
       next_block   <= 10'd0;
       next_half    <= 1'b0;
       in_flight    <= 2'd0;
     end else begin
       if (start_block) begin
         drain_slot   <= ~drain_slot;
-        issue_active <= 1'b1;
-        issue_slot   <= drain_slot;
-        issue_group  <= '0;
+        dispatch_active <= 1'b1;
+        dispatch_slot   <= drain_slot;
+        dispatch_group  <= '0;
         if (slot_strip_end[drain_slot]) begin
           next_block <= 10'd0;
           next_half  <= ~next_half;
         end else begin
           next_block <= next_block + 10'd1;
         end
-      end else if (issue_last_group) begin
-        issue_active <= 1'b0;
-      end else if (issue_active) begin
-        issue_group <= issue_group + 1'b1;
+      end else if (dispatch_last_group) begin
+        dispatch_active <= 1'b0;
+      end else if (dispatch_active) begin
+        dispatch_group <= dispatch_group + 1'b1;
       end
 
       if (start_end) begin
@@ -372,21 +372,21 @@ module segmenter #(
 
   always_ff @(posedge clk) begin
     if (start_block) begin
-      issue_filler    <= slot_item[drain_slot] == ITEM_FILLER;
-      issue_flat      <= slot_flat[drain_slot];
-      issue_level     <= slot_level[drain_slot];
-      issue_address   <= next_block;
-      issue_half      <= next_half;
-      issue_strip_end <= slot_strip_end[drain_slot];
-      issue_page_last <= slot_page_last[drain_slot];
+      dispatch_filler    <= slot_item[drain_slot] == ITEM_FILLER;
+      dispatch_flat      <= slot_flat[drain_slot];
+      dispatch_level     <= slot_level[drain_slot];
+      dispatch_address   <= next_block;
+      dispatch_half      <= next_half;
+      dispatch_strip_end <= slot_strip_end[drain_slot];
+      dispatch_page_last <= slot_page_last[drain_slot];
     end
-    if (issue_last_group) begin
-      tail_address   <= issue_address;
-      tail_half      <= issue_half;
-      tail_strip_end <= issue_strip_end;
-      tail_page_last <= issue_page_last;
-      tail_filler    <= issue_filler;
-      tail_flat      <= issue_flat | issue_filler;
+    if (dispatch_last_group) begin
+      tail_address   <= dispatch_address;
+      tail_half      <= dispatch_half;
+      tail_strip_end <= dispatch_strip_end;
+      tail_page_last <= dispatch_page_last;
+      tail_filler    <= dispatch_filler;
+      tail_flat      <= dispatch_flat | dispatch_filler;
     end
   end
 
@@ -427,7 +427,7 @@ module segmenter #(
         if (range_d_done && range_d_slot == slot[0]) begin
           slot_state[slot] <= SLOT_READY;
         end
-        if ((issue_last_group && issue_slot == slot[0]) || (start_end && drain_slot == slot[0])) begin
+        if ((dispatch_last_group && dispatch_slot == slot[0]) || (start_end && drain_slot == slot[0])) begin
           slot_state[slot] <= SLOT_EMPTY;
         end
       end
@@ -456,7 +456,7 @@ module segmenter #(
   for (genvar slot = 0; slot < 2; slot++) begin : g_shift_slot
     for (genvar chain = 0; chain < LANES; chain++) begin : g_shift_chain
       assign buffer_shift[slot*LANES + chain] = (write_valid & (write_slot == slot[0]) & ((32'(write_index) % LANES) == chain))
-                                              | (issue_active & ~issue_filler & (issue_slot == slot[0]));
+                                              | (dispatch_active & ~dispatch_filler & (dispatch_slot == slot[0]));
     end
   end
 
@@ -473,7 +473,7 @@ module segmenter #(
     );
   end
 
-  assign group_pixels = issue_slot ? chain_link[0][LANES*24 +: LANES*24] : chain_link[0][0 +: LANES*24];
+  assign group_pixels = dispatch_slot ? chain_link[0][LANES*24 +: LANES*24] : chain_link[0][0 +: LANES*24];
 
   // --------------------------------------------------------------------------
   // Classifier
@@ -490,12 +490,12 @@ module segmenter #(
   ) u_classifier (
     .clk              (clk_classifier),
     .rst_n            (rst_n),
-    .group_valid      (issue_active),
-    .group_first      (issue_group == '0),
-    .group_last       (issue_last_group),
-    .group_flat       (issue_flat),
-    .group_filler     (issue_filler),
-    .group_level      (issue_level),
+    .group_valid      (dispatch_active),
+    .group_first      (dispatch_group == '0),
+    .group_last       (dispatch_last_group),
+    .group_flat       (dispatch_flat),
+    .group_filler     (dispatch_filler),
+    .group_level      (dispatch_level),
     .group_pixels     (group_pixels),
     .mask_done        (mask_done),
     .mask_word        (mask_word),
