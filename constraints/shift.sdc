@@ -1,0 +1,35 @@
+# ============================================================================
+# shift.sdc  Scan shift mode constraints
+# ============================================================================
+set constraints_dir [file dirname [file normalize [info script]]]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Shift: every scan enable is 1, and the four groups are clocked through the
+# stagger delay lines
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Every flop has an asynchronous reset, so the tester holds rst_n high for
+# the whole shift, or the chains would be cleared
+set_case_analysis 1 [get_ports rst_n]
+
+source [file join $constraints_dir tester.sdc]
+source [file join $constraints_dir board.sdc]
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+# No D pin is captured while every scan enable is 1, and paths from one group
+# to a later group's D pins miss hold by up to 16 ns at the slow corner, so
+# hold is not checked at the D pins of scan flops. scripts/check_shift_enable.tcl
+# proves on the netlist that each scan flop's enable is 1 here. Scan paths,
+# lockup latches and clock gate enables stay timed.
+set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbp*" *] -filter "lib_pin_name == D"]
+if {[llength $scan_data_pins]} {
+    set_false_path -hold -to $scan_data_pins
+}
+
+# These inputs reach nothing but D pins, which shift does not capture
+set_false_path -from [get_ports {pix_data[8] pix_data[9] pix_data[10] pix_data[11] pix_tag pix_valid out_ready}]
