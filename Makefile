@@ -1,0 +1,149 @@
+# ============================================================================
+# Makefile  Cottonwood build and physical flow
+# ============================================================================
+SHELL    := /bin/bash
+THREADS  ?= 4
+FLOW     ?= build/flow
+RTL_DIR  ?= rtl
+RTL      := $(sort $(wildcard $(RTL_DIR)/*.sv))
+SDC      ?= $(firstword $(wildcard constraints/func.sdc) $(FLOW)/provisional.sdc)
+PYTHON   ?= python3
+OPENROAD ?= openroad
+YOSYS    ?= yosys
+
+export FLOW_DIR     := $(FLOW)
+export FLOW_SCRIPTS := flow
+export THREADS
+export SDC_FILE     := $(SDC)
+
+COMMON   := flow/common.tcl flow/settings.tcl
+
+# A mode's SDC sources its neighbors, so all of them count as inputs
+SDC_ALL  := $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc))
+
+.PHONY: all synth floorplan macros pdn place place-timing check-floorplan \
+        test-flow flow-ci ci clean-flow FORCE
+
+all: place
+
+# A stage that fails leaves no output behind for the next run to trust
+.DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------------
+# Stage runner
+# ----------------------------------------------------------------------------
+# $(call run_stage,NAME,COMMAND): runs one stage into its log, keeps its time
+# in stage_times.rpt and shows the end of the log when the stage fails
+define run_stage
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	if ! $(2) > $(FLOW)/$(1).log 2>&1; then \
+	    tail -n 40 $(FLOW)/$(1).log; \
+	    echo "$(1) failed, see $(FLOW)/$(1).log"; \
+	    exit 1; \
+	fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	touch $(FLOW)/stage_times.rpt; \
+	sed -i '/^$(1) /d' $(FLOW)/stage_times.rpt; \
+	printf '%-14s %6d s\n' $(1) $$seconds >> $(FLOW)/stage_times.rpt; \
+	echo "$(1) took $$seconds s"
+endef
+
+OPENROAD_RUN := $(OPENROAD) -no_init -exit
+
+$(FLOW):
+	@mkdir -p $@
+
+# Each stamp changes only when the content of its inputs does, so a stage
+# reruns on a real change and never on a touch
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(FLOW)/synth.v
+
+$(FLOW)/synth.stamp: FORCE | $(FLOW)
+	@if [ -z "$(RTL)" ]; then echo "synth: no SystemVerilog files in $(RTL_DIR)/"; exit 1; fi
+	@flow/stamp.sh $@ $(RTL) flow/synth.tcl flow/settings.tcl
+
+$(FLOW)/synth.v: $(FLOW)/synth.stamp
+	$(call run_stage,synth,RTL_FILES="$(RTL)" $(YOSYS) -c flow/synth.tcl)
+	@head -5 $(FLOW)/synth_cells.rpt
+
+# ----------------------------------------------------------------------------
+# Floorplan, macros, power grid
+# ----------------------------------------------------------------------------
+floorplan: $(FLOW)/floorplan.odb
+
+$(FLOW)/floorplan.stamp: FORCE | $(FLOW)/synth.v
+	@flow/stamp.sh $@ $(FLOW)/synth.v flow/floorplan.tcl $(COMMON)
+
+$(FLOW)/floorplan.odb: $(FLOW)/floorplan.stamp
+	$(call run_stage,floorplan,$(OPENROAD_RUN) flow/floorplan.tcl)
+	@cat $(FLOW)/floorplan.rpt
+
+macros: $(FLOW)/macros.odb
+
+$(FLOW)/macros.stamp: FORCE | $(FLOW)/floorplan.odb
+	@flow/stamp.sh $@ $(FLOW)/floorplan.odb flow/macros.tcl $(COMMON)
+
+$(FLOW)/macros.odb: $(FLOW)/macros.stamp
+	$(call run_stage,macros,$(OPENROAD_RUN) flow/macros.tcl)
+
+pdn: $(FLOW)/pdn.odb
+
+$(FLOW)/pdn.stamp: FORCE | $(FLOW)/macros.odb
+	@flow/stamp.sh $@ $(FLOW)/macros.odb flow/pdn.tcl $(COMMON)
+
+$(FLOW)/pdn.odb: $(FLOW)/pdn.stamp
+	$(call run_stage,pdn,$(OPENROAD_RUN) flow/pdn.tcl)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+place: $(FLOW)/place.odb $(FLOW)/place.png
+
+$(FLOW)/place.stamp: FORCE | $(FLOW)/pdn.odb
+	@flow/stamp.sh $@ $(FLOW)/pdn.odb $(SDC_ALL) flow/place.tcl $(COMMON)
+
+$(FLOW)/place.odb: $(FLOW)/place.stamp
+	$(call run_stage,place,$(OPENROAD_RUN) flow/place.tcl)
+	@cat $(FLOW)/place.rpt
+
+# The picture needs the GUI library, which draws off-screen here
+$(FLOW)/place.png: $(FLOW)/place.odb flow/image.tcl
+	$(call run_stage,image,QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/image.tcl)
+
+place-timing: $(FLOW)/place_timing.rpt
+
+$(FLOW)/place_timing.stamp: FORCE | $(FLOW)/place.odb
+	@flow/stamp.sh $@ $(FLOW)/place.odb $(SDC_ALL) flow/place_timing.tcl $(COMMON)
+
+$(FLOW)/place_timing.rpt: $(FLOW)/place_timing.stamp
+	$(call run_stage,place_timing,$(OPENROAD_RUN) flow/place_timing.tcl)
+	@head -3 $(FLOW)/place_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check-floorplan: $(FLOW)/place.odb
+	$(PYTHON) scripts/check_floorplan.py --placed $(FLOW)/place.def \
+	    --floorplan $(FLOW)/floorplan.def --settings flow/settings.tcl
+
+test-flow: $(FLOW)/place.odb
+	tests/flow/run.sh
+
+flow-ci: place check-floorplan test-flow place-timing
+
+ci: flow-ci
+
+clean-flow:
+	rm -rf $(FLOW)/*.stamp $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.v $(FLOW)/*.rpt \
+	    $(FLOW)/*.log $(FLOW)/*.png $(FLOW)/abc.constr $(FLOW)/tests
+
+# ----------------------------------------------------------------------------
+# Later stages
+# ----------------------------------------------------------------------------
+# Stages after placement keep their rules in flow/*.mk
+include $(wildcard flow/*.mk)
