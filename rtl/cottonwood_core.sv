@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cottonwood_core #(
-  parameter int CLASSIFY_LANES = 2
+  parameter int CLASSIFY_LANES = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
