@@ -63,6 +63,15 @@ estimate_parasitics -placement
 repair_design
 
 # ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Sizing and a few buffers only; design repair leaves fanout trees of the
+# smallest buffer on the wide control nets
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin \
+    -sequence "unbuffer,sizeup,swap,buffer,clone"
+
+# ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
 detailed_placement

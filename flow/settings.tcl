@@ -146,6 +146,7 @@ set macro_strap_pitch  20.0
 # ----------------------------------------------------------------------------
 set place_density      0.62
 set max_fanout         8
+set place_setup_margin 0.1
 
 # Wire parasitics per um for estimates before extraction, as correlated for
 # this kit by the OpenROAD flow scripts

@@ -31,3 +31,21 @@ stage did not produce the figure.
      - --
      - --
      - 503,041
+   * - 002
+     - first placement, design repair only, two lanes
+     - placement
+     - -2.626
+     - -325.7
+     - --
+     - --
+     - --
+     - 635,775
+   * - 002
+     - timing repair at placement, four lanes
+     - placement
+     - +0.010
+     - 0.000
+     - --
+     - --
+     - --
+     - 668,113
