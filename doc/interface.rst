@@ -451,6 +451,10 @@ groups of two chains (chains 2g and 2g + 1 in group g). In shift, group g is
 clocked g delay steps of 2.4 to 2.6 ns (fast corner) after group 0, so no 2 ns
 window holds the edges of more than one group.
 
+In test mode ``out_clk`` is the clock of shift group 2, the group of the
+output domain: it follows ``clk``, two stagger steps later while ``scan_en`` is
+1.
+
 The tester clock is 25 MHz (40 ns). The tester drives inputs 0 to 10 ns after
 the rising edge of ``clk`` and strobes outputs 10 ns before the next rising
 edge. ``clk`` must be held low for one full period before and after every edge
