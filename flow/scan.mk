@@ -1,0 +1,45 @@
+# ============================================================================
+# scan.mk  Scan stage and scan checks, included by the Makefile
+# ============================================================================
+# The stage runs on the legalized placement and writes scan.odb, which the
+# clock tree stage reads in place of place.odb. It adds its own repair of
+# the scan enable fanout and its own legalization.
+
+SPREAD_DESIGN ?= $(FLOW)/final.odb
+SPREAD_SPEF   ?= $(FLOW)/final.spef
+
+.PHONY: scan scan-shift-sim xcheck shift-edge-spread test-dft
+
+# ----------------------------------------------------------------------------
+# Shift groups and chains
+# ----------------------------------------------------------------------------
+scan: $(FLOW)/scan.odb
+
+$(FLOW)/scan.stamp: FORCE | $(FLOW)/place.odb
+	@flow/stamp.sh $@ $(FLOW)/place.odb $(SDC_ALL) flow/scan.tcl $(COMMON)
+
+$(FLOW)/scan.odb: $(FLOW)/scan.stamp
+	$(call run_stage,scan,$(OPENROAD_RUN) flow/scan.tcl)
+
+$(FLOW)/scan_chains.txt: $(FLOW)/scan.odb
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+scan-shift-sim: $(FLOW)/scan.odb
+	scripts/scan_shift_sim --database $(FLOW)/scan.odb --chains $(FLOW)/scan_chains.txt
+
+xcheck: $(FLOW)/synth.v
+	scripts/xcheck --netlist $(FLOW)/synth.v
+
+# Sign-off reads the routed design with its parasitics; before routing, give
+# SPREAD_DESIGN=build/flow/cts.odb SPREAD_SPEF= for an estimate
+shift-edge-spread: $(FLOW)/scan_chains.txt
+	scripts/shift_edge_spread --design $(SPREAD_DESIGN) --chains $(FLOW)/scan_chains.txt \
+	    $(if $(SPREAD_SPEF),--spef $(SPREAD_SPEF))
+
+# Each check must fail on its bad input
+test-dft: $(FLOW)/scan.odb
+	tests/scripts/xcheck_bad_input.sh
+	tests/scripts/scan_shift_sim_bad_input.sh $(FLOW)/scan.odb $(FLOW)/scan_chains.txt
+	tests/scripts/shift_edge_spread_bad_input.sh $(FLOW)/cts.odb
