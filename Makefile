@@ -22,7 +22,8 @@ COMMON   := flow/common.tcl flow/settings.tcl
 SDC_ALL  := $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc))
 
 .PHONY: all synth floorplan macros pdn place place-timing check-floorplan \
-        test-flow flow-ci ci clean-flow FORCE
+        test-flow flow-ci ci clean-flow FORCE test-model test-unit \
+        signoff-function signoff-early test-scripts
 
 all: place
 
@@ -136,7 +137,33 @@ test-flow: $(FLOW)/place.odb
 
 flow-ci: place check-floorplan test-flow place-timing
 
-ci: flow-ci
+# ----------------------------------------------------------------------------
+# Tests and sign-off checks
+# ----------------------------------------------------------------------------
+SIGNOFF_CONFIG := signoff/cottonwood.toml
+SIGNOFF_OUT    := build/signoff
+
+test-model:
+	$(PYTHON) -m pytest tests/model -q
+
+test-unit:
+	$(PYTHON) tests/unit/mq_coder/run.py
+
+# Design, bench, coverage and mutants need only the sources
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	    --out $(SIGNOFF_OUT)/function
+
+# Constraints and taps of the placed database in every mode and corner
+signoff-early: $(FLOW)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.odb --out $(SIGNOFF_OUT)/early
+
+# The four-state reset check on the RTL, and each own check on its bad input
+test-scripts:
+	scripts/xcheck --rtl rtl --out build/dft/xcheck_rtl
+	tests/scripts/xcheck_bad_input.sh
+
+ci: test-model test-unit signoff-function flow-ci signoff-early test-scripts
 
 clean-flow:
 	rm -rf $(FLOW)/*.stamp $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.v $(FLOW)/*.rpt \
