@@ -170,6 +170,28 @@ clean-flow:
 	    $(FLOW)/*.log $(FLOW)/*.png $(FLOW)/abc.constr $(FLOW)/tests
 
 # ----------------------------------------------------------------------------
+# Own checks of targets that sign-off does not measure
+# ----------------------------------------------------------------------------
+# Both read the routed design; before routing give HOLD_DESIGN=build/flow/cts.odb
+# HOLD_SPEF= or POWER_DESIGN=build/flow/synth.v POWER_SPEF= for an estimate
+HOLD_DESIGN  ?= $(FLOW)/final.odb
+HOLD_SPEF    ?= $(FLOW)/final.spef
+POWER_DESIGN ?= $(FLOW)/final.odb
+POWER_SPEF   ?= $(FLOW)/final.spef
+
+.PHONY: output-hold-loads idle-power test-checks
+
+output-hold-loads:
+	scripts/output_hold_loads --design $(HOLD_DESIGN) $(if $(HOLD_SPEF),--spef $(HOLD_SPEF))
+
+idle-power:
+	scripts/idle_power --design $(POWER_DESIGN) $(if $(POWER_SPEF),--spef $(POWER_SPEF))
+
+test-checks: $(FLOW)/synth.v
+	tests/scripts/output_hold_loads_bad_input.sh $(FLOW)/cts.odb
+	tests/scripts/idle_power_bad_input.sh $(FLOW)/synth.v
+
+# ----------------------------------------------------------------------------
 # Later stages
 # ----------------------------------------------------------------------------
 # Stages after placement keep their rules in flow/*.mk
