@@ -364,8 +364,98 @@ same output when it is sent again without a reset.
     return Case("small", words, description)
 
 
+LUMA_WIDTH = 256
+LUMA_STRIPS = 1
+
+
+def color_with_sum(total, seed, index):
+    """A color whose luma sum 77 R + 150 G + 29 B is exactly total."""
+    for attempt in range(10000):
+        draw = mix(seed, index, attempt)
+        red = draw % (min(255, total // 77) + 1)
+        rest = total - 77 * red
+        low = max(0, -(-(rest - 29 * 255) // 150))
+        high = min(255, rest // 150)
+        if low > high:
+            continue
+        green = low + (draw >> 8) % (high - low + 1)
+        blue, remainder = divmod(rest - 150 * green, 29)
+        if remainder == 0 and 0 <= blue <= 255:
+            return red, green, blue
+    raise RuntimeError(f"luma: no color has the luma sum {total}")
+
+
+def extreme_channel(draw):
+    choice = draw % 8
+    return 0 if choice == 0 else 255 if choice == 1 else (draw >> 3) & 0xFF
+
+
+def random_block(seed):
+    pixels = []
+    for position in range(64):
+        draw = mix(seed, position)
+        pixels.append((extreme_channel(draw), extreme_channel(draw >> 11), extreme_channel(mix(draw))))
+    return pixels
+
+
+def edge_block(seed, low_byte):
+    """Pixels one luma step either side of the block threshold T."""
+    draw = mix(seed, low_byte)
+    low = 8 + draw % 100
+    high = 150 + (draw >> 8) % 90
+
+    # Minimum and maximum sums with a low byte of 0 move T down when either
+    # loses a step, and with a low byte of 255 move T up when either gains
+    # one. The pixels at T - 1 and T then change class. Sums up to 63 below a
+    # multiple of 256 reach the carries that errors of 2 to 64 need.
+    if (low + high) % 2 != (1 if low_byte == 0 else 0):
+        high -= 1
+    threshold = (low + high + 1) >> 1
+    below_low = (1 << (draw >> 24) % 7) - 1 if low_byte else 0
+    below_high = (1 << (draw >> 27) % 7) - 1 if low_byte else 0
+    low_place = draw % 64
+    high_place = (draw >> 16) % 64
+    if high_place == low_place:
+        high_place = (low_place + 32) % 64
+
+    pixels = []
+    for position in range(64):
+        if position == low_place:
+            total = 256 * low + low_byte - below_low
+        elif position == high_place:
+            total = 256 * high + low_byte - below_high
+        elif mix(seed, position, 3) & 1:
+            total = 256 * threshold
+        elif mix(seed, position, 4) & 1:
+            total = 256 * threshold - 1
+        else:
+            total = 256 * threshold - 1 - mix(seed, position, 5) % 32
+        pixels.append(color_with_sum(total, seed, position))
+    return pixels
+
+
+def case_luma():
+    words = page_setup(LUMA_WIDTH, LUMA_STRIPS)
+    for block in range(LUMA_STRIPS * LUMA_WIDTH // 8):
+        if block % 4 == 0:
+            pixels = random_block(mix(12, block))
+        else:
+            pixels = edge_block(mix(13, block), 0 if (block + block // 4) % 2 else 255)
+        words.extend(pixel_word(*color) for color in pixels)
+    description = """
+Luma corner cases, W 256, S 1. A quarter of the blocks hold random pixels
+over the full range, with each channel at 0 or 255 one time in four. The
+other blocks hold pixels one luma step either side of the block threshold,
+with luma sums (77 R + 150 G + 29 B) at or up to 63 below a multiple of 256,
+and a minimum and maximum placed so that a luma error of one step in either
+of them moves the threshold. Any error in the luma sum that changes a luma
+value then changes a mask bit.
+"""
+    return Case("luma", words, description)
+
+
 CASES = (case_halftone, case_text, case_pages, case_short_tall, case_status,
-         case_contexts, case_small)
+         case_contexts, case_small, case_luma)
 
 
 def build_cases(names=None):
