@@ -23,7 +23,7 @@ SDC_ALL  := $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc))
 
 .PHONY: all synth floorplan macros pdn place place-timing check-floorplan \
         test-flow flow-ci ci clean-flow FORCE test-model test-unit \
-        signoff-function signoff-early test-scripts
+        signoff-function signoff-early test-scripts check-shift-enable
 
 all: place
 
@@ -154,16 +154,22 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	    --out $(SIGNOFF_OUT)/function
 
-# Constraints and taps of the placed database in every mode and corner
-signoff-early: $(FLOW)/place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.odb --out $(SIGNOFF_OUT)/early
+# Constraints and taps of the placed and stitched database in every mode and corner
+signoff-early: $(FLOW)/scan.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/scan.odb --out $(SIGNOFF_OUT)/early
+
+# The shift mode's hold cut at scan flops' D pins rests on this proof
+check-shift-enable: $(FLOW)/scan.odb
+	NETLIST=$(FLOW)/scan.odb $(OPENROAD_RUN) scripts/check_shift_enable.tcl
 
 # The four-state reset check on the RTL, and each own check on its bad input
 test-scripts:
 	scripts/xcheck --rtl rtl --out build/dft/xcheck_rtl
 	tests/scripts/xcheck_bad_input.sh
+	tests/scripts/check_shift_enable_bad_input.sh $(FLOW)/scan.odb
 
-ci: test-model test-unit signoff-function flow-ci signoff-early test-scripts
+ci: test-model test-unit signoff-function flow-ci scan check-shift-enable signoff-early \
+    test-scripts
 
 clean-flow:
 	rm -rf $(FLOW)/*.stamp $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.v $(FLOW)/*.rpt \

@@ -28,7 +28,9 @@ state, SRAM read capture, shift groups) are local, and one flat run of about
 
 The segmenter classifies ``CLASSIFY_LANES`` pixels per cycle (1, 2 or 4). The
 value was chosen at the first synthesis as the one whose instance count comes
-nearest the planned 31,000; the counts are in the run records.
+nearest the planned 31,000: four lanes gave 28,093 instances, two 26,941 and
+one 23,101 (run 001), so the chip uses four lanes and stays 9% below the
+planned size.
 
 2. Data path
 ============
@@ -63,7 +65,7 @@ The units are listed in data-flow order, each in its own RTL file.
 
 At 50 Mpixel/s and 120 MHz one pixel arrives every 2.4 core cycles and one block
 every 153.6 cycles. The segmenter takes 64 / ``CLASSIFY_LANES`` cycles per block
-(32 at two lanes), so it has a margin of 4.8 over the arrival rate, and every
+(16 at four lanes), so it has a margin of 9.6 over the arrival rate, and every
 later stage of it keeps that rate. The block buffer holds two blocks of 64 RGB
 pixels in flip-flops (3,072 bits), so one block is classified while the next one
 arrives.
@@ -147,12 +149,30 @@ flip-flop, those of the pixel and half-rate domains included, runs on ``clk`` at
 4.2 Clock gating
 ----------------
 
-Root clock gates (``sg13g2_slgcp_1``) stop the segmenter, the mask buffer data
-path, the context former, the coder and the packetizer between pages. The input
+Six root clock gates (``sg13g2_slgcp_1``) stop the segmenter, the mask buffer
+data path, the context former, the coder and the packetizer between pages. The input
 FIFO read side, the configuration decoder, the divider and the output port stay
 clocked, so a page start word wakes the chip within a few cycles. Each gate's
 enable comes from a register on the ungated clock of the same shift group, so no
-shift path crosses between groups into a gate. SRAM clocks are gated off while
+shift path crosses between groups into a gate.
+
+.. table:: Root clock gates
+
+   ========= ============================================ ====== =====
+   Gate      Flip-flops behind it                         Flops  Group
+   ========= ============================================ ====== =====
+   g_gate[0] segmenter input side, range, colors, lane 0  1,367  3
+   g_gate[1] classifier, lane 3                           1,422  2
+   g_gate[2] coder, packetizer                            808    1
+   g_gate[3] lane 1 of the block buffer                   769    0
+   g_gate[4] mask buffer, context former                  742    1
+   g_gate[5] lane 2 of the block buffer                   769    0
+   ========= ============================================ ====== =====
+
+The counts include each gate's enable register. The block buffer is gated by
+lane, because a lane's registers are placed together. The scan stage gives each
+gate's subtree, with its enable register, to one shift group and fills the
+groups with the ungated flip-flops. SRAM clocks are gated off while
 ``scan_en`` is 1.
 
 4.3 Resets

@@ -54,7 +54,12 @@ module config_registers (
   logic [7:0]  flat_threshold;
   logic [3:0]  irq_enable;
   logic [3:0]  status;
-  logic [23:0] dropped;
+  logic [11:0] dropped_low;
+  logic [11:0] dropped_high;
+  logic        dropped_carry;
+  logic [11:0] dropped_upper;
+  logic        dropped_full;
+  logic        dropped_wrap;
 
   logic        page_open;
   logic        page_unfinished;
@@ -62,66 +67,142 @@ module config_registers (
   logic [15:0] pixels_left;
   logic [11:0] strips_left;
 
-  logic [1:0]  awake_delay;
+  logic [2:0]  awake_delay;
   logic        awake;
 
   // --------------------------------------------------------------------------
-  // Head word register
+  // Head word buffer
   // --------------------------------------------------------------------------
-  // The FIFO head is registered, so the FIFO read side never waits on the
-  // decoder.
-  logic        head_valid;
-  logic [24:0] head_word;
+  // Three entries used in turn: FIFO words are written at write_pick and the
+  // decoder works on the entry at read_pick. A word is decoded as it is
+  // written, so the actions below start from flops, and taking a word only
+  // clears its valid bit and moves read_pick.
+  typedef struct packed {
+    logic pixel;
+    logic line_width;
+    logic strip_count;
+    logic flat_threshold;
+    logic page_start;
+    logic page_end;
+    logic irq_enable;
+    logic status_clear;
+    logic status_read;
+    logic other;
+    logic width_valid;
+    logic count_valid;
+  } word_kind_t;
+
+  function automatic word_kind_t decode_word(input logic [24:0] word);
+    word_kind_t kind;
+    logic [3:0] operation;
+    operation           = word[23:20];
+    kind.pixel          = ~word[24];
+    kind.line_width     = word[24] & (operation == OP_LINE_WIDTH);
+    kind.strip_count    = word[24] & (operation == OP_STRIP_COUNT);
+    kind.flat_threshold = word[24] & (operation == OP_FLAT_THRESHOLD);
+    kind.page_start     = word[24] & (operation == OP_PAGE_START);
+    kind.page_end       = word[24] & (operation == OP_PAGE_END);
+    kind.irq_enable     = word[24] & (operation == OP_IRQ_ENABLE);
+    kind.status_clear   = word[24] & (operation == OP_STATUS_CLEAR);
+    kind.status_read    = word[24] & (operation == OP_STATUS_READ);
+    kind.other          = word[24] & ((operation == 4'd0) | (operation > OP_STATUS_READ));
+    kind.width_valid    = (word[12:0] >= 13'd8) & (word[12:0] <= 13'd5120) & (word[2:0] == 3'd0);
+    kind.count_valid    = word[11:0] != 12'd0;
+    return kind;
+  endfunction
+
+  logic [2:0]  entry_valid;
+  logic [2:0]  entry_valid_next;
+  logic [24:0] entry_word [3];
+  word_kind_t  entry_kind [3];
+  logic [2:0]  write_pick;
+  logic [2:0]  read_pick;
+  logic        fifo_take;
   logic        consume;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-    end else if (fifo_ready) begin
-      head_valid <= fifo_valid;
+  logic        head_valid;
+  logic [24:0] head_word;
+  word_kind_t  head_kind;
+
+  // Copy of read_pick for the kind and valid select, which starts the
+  // action logic, so that the word select does not load it. It is held
+  // inverted because synthesis merges identical registers.
+  logic [2:0]  read_pick_inverted;
+
+  assign fifo_take = fifo_valid & fifo_ready;
+
+  always_comb begin
+    head_valid = 1'b0;
+    head_word  = '0;
+    head_kind  = '0;
+    for (int entry = 0; entry < 3; entry++) begin
+      head_valid = head_valid | (entry_valid[entry] & ~read_pick_inverted[entry]);
+      head_word  = head_word | ({25{read_pick[entry]}} & entry_word[entry]);
+      head_kind  = head_kind | ({$bits(word_kind_t){~read_pick_inverted[entry]}} & entry_kind[entry]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_ready) begin
-      head_word <= fifo_word;
+  assign entry_valid_next = (entry_valid & ~({3{consume}} & read_pick)) | ({3{fifo_take}} & write_pick);
+
+  for (genvar entry = 0; entry < 3; entry++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (fifo_take && write_pick[entry]) begin
+        entry_word[entry] <= fifo_word;
+        entry_kind[entry] <= decode_word(fifo_word);
+      end
+    end
+  end
+
+  // fifo_ready leaves out the word taken in this cycle, so it never waits on
+  // the decoder; with three entries that still takes one word every cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid        <= 3'b000;
+      write_pick         <= 3'b001;
+      read_pick          <= 3'b001;
+      read_pick_inverted <= 3'b110;
+      fifo_ready         <= 1'b1;
+    end else begin
+      entry_valid <= entry_valid_next;
+      fifo_ready  <= ~&(entry_valid | ({3{fifo_take}} & write_pick));
+      if (fifo_take) begin
+        write_pick <= {write_pick[1:0], write_pick[2]};
+      end
+      if (consume) begin
+        read_pick          <= {read_pick[1:0], read_pick[2]};
+        read_pick_inverted <= {read_pick_inverted[1:0], read_pick_inverted[2]};
+      end
     end
   end
 
   // --------------------------------------------------------------------------
   // Head word decode
   // --------------------------------------------------------------------------
-  logic [3:0]  head_operation;
-  logic        head_pixel;
-  logic        head_config;
-  logic        is_line_width;
-  logic        is_strip_count;
-  logic        is_flat_threshold;
-  logic        is_page_start;
-  logic        is_page_end;
-  logic        is_irq_enable;
-  logic        is_status_clear;
-  logic        is_status_read;
-  logic        is_other;
+  logic head_pixel;
+  logic is_line_width;
+  logic is_strip_count;
+  logic is_flat_threshold;
+  logic is_page_start;
+  logic is_page_end;
+  logic is_irq_enable;
+  logic is_status_clear;
+  logic is_status_read;
+  logic is_other;
+  logic width_valid;
+  logic count_valid;
 
-  assign head_operation    = head_word[23:20];
-  assign head_pixel        = head_valid & ~head_word[24];
-  assign head_config       = head_valid & head_word[24];
-  assign is_line_width     = head_config & (head_operation == OP_LINE_WIDTH);
-  assign is_strip_count    = head_config & (head_operation == OP_STRIP_COUNT);
-  assign is_flat_threshold = head_config & (head_operation == OP_FLAT_THRESHOLD);
-  assign is_page_start     = head_config & (head_operation == OP_PAGE_START);
-  assign is_page_end       = head_config & (head_operation == OP_PAGE_END);
-  assign is_irq_enable     = head_config & (head_operation == OP_IRQ_ENABLE);
-  assign is_status_clear   = head_config & (head_operation == OP_STATUS_CLEAR);
-  assign is_status_read    = head_config & (head_operation == OP_STATUS_READ);
-  assign is_other          = head_config & ((head_operation == 4'd0) | (head_operation > OP_STATUS_READ));
-
-  logic        width_valid;
-  logic        count_valid;
-
-  assign width_valid = (head_word[12:0] >= 13'd8) & (head_word[12:0] <= 13'd5120) & (head_word[2:0] == 3'd0);
-  assign count_valid = head_word[11:0] != 12'd0;
+  assign head_pixel        = head_valid & head_kind.pixel;
+  assign is_line_width     = head_valid & head_kind.line_width;
+  assign is_strip_count    = head_valid & head_kind.strip_count;
+  assign is_flat_threshold = head_valid & head_kind.flat_threshold;
+  assign is_page_start     = head_valid & head_kind.page_start;
+  assign is_page_end       = head_valid & head_kind.page_end;
+  assign is_irq_enable     = head_valid & head_kind.irq_enable;
+  assign is_status_clear   = head_valid & head_kind.status_clear;
+  assign is_status_read    = head_valid & head_kind.status_read;
+  assign is_other          = head_valid & head_kind.other;
+  assign width_valid       = head_kind.width_valid;
+  assign count_valid       = head_kind.count_valid;
 
   // --------------------------------------------------------------------------
   // Actions on the head word
@@ -158,9 +239,8 @@ module config_registers (
 
   assign setting_error = setting_now & (is_line_width ? ~width_valid : ~count_valid);
 
-  assign consume    = take_pixel | drop_pixel | open_now | status_now | setting_now | page_end_now
-                    | is_flat_threshold | is_irq_enable | is_status_clear | is_other;
-  assign fifo_ready = ~head_valid | consume;
+  assign consume = take_pixel | drop_pixel | open_now | status_now | setting_now | page_end_now
+                 | is_flat_threshold | is_irq_enable | is_status_clear | is_other;
 
   // --------------------------------------------------------------------------
   // Settings
@@ -226,6 +306,9 @@ module config_registers (
   // --------------------------------------------------------------------------
   // Segmenter command register
   // --------------------------------------------------------------------------
+  // Kind, data and payload are selected by the decoded head word, not by the
+  // late actions: they only matter with the valid bit, and each action comes
+  // from one kind of word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       segment_valid     <= 1'b0;
@@ -233,14 +316,14 @@ module config_registers (
       segment_page_last <= 1'b0;
     end else if (segment_free) begin
       segment_valid     <= take_pixel | open_now | close_now;
-      segment_kind      <= close_now ? KIND_CLOSE : (open_now ? KIND_OPEN : KIND_PIXEL);
+      segment_kind      <= head_pixel ? KIND_PIXEL : (page_open ? KIND_CLOSE : KIND_OPEN);
       segment_page_last <= page_last_pixel;
     end
   end
 
   always_ff @(posedge clk) begin
     if (segment_free) begin
-      segment_data      <= open_now ? {14'd0, line_width[12:3]} : head_word[23:0];
+      segment_data      <= is_page_start ? {14'd0, line_width[12:3]} : head_word[23:0];
       segment_threshold <= flat_threshold;
     end
   end
@@ -255,8 +338,8 @@ module config_registers (
       control_payload <= 32'd0;
     end else if (control_free) begin
       control_valid   <= open_now | status_now;
-      control_status  <= status_now;
-      control_payload <= status_now ? {status, irq_enable, dropped} : {7'd0, line_width, strip_count};
+      control_status  <= is_status_read;
+      control_payload <= is_status_read ? {status, irq_enable, dropped_upper, dropped_low} : {7'd0, line_width, strip_count};
     end
   end
 
@@ -271,19 +354,39 @@ module config_registers (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status  <= 4'd0;
-      dropped <= 24'd0;
-      irq     <= 1'b0;
+      status <= 4'd0;
+      irq    <= 1'b0;
     end else begin
       status <= (status & ~status_clear) | status_set;
-      if (drop_pixel) begin
-        if (dropped != 24'hFFFFFF) begin
-          dropped <= dropped + 24'd1;
-        end
-      end else if (status_clear[2]) begin
-        dropped <= 24'd0;
+      irq    <= |(status & irq_enable);
+    end
+  end
+
+  // The carry out of the low half is registered and added to the high half
+  // one cycle later. dropped_upper includes a carry still in flight, so a
+  // status snapshot in the cycle after a drop reads the exact count.
+  assign dropped_full  = (dropped_high == 12'hFFF) & (dropped_low == 12'hFFF);
+  assign dropped_wrap  = dropped_low == 12'hFFF;
+  assign dropped_upper = dropped_high + {11'd0, dropped_carry};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_low   <= 12'd0;
+      dropped_high  <= 12'd0;
+      dropped_carry <= 1'b0;
+    end else if (drop_pixel) begin
+      if (!dropped_full) begin
+        dropped_low <= dropped_low + 12'd1;
       end
-      irq <= |(status & irq_enable);
+      dropped_high  <= dropped_upper;
+      dropped_carry <= dropped_wrap & ~dropped_full;
+    end else if (status_clear[2]) begin
+      dropped_low   <= 12'd0;
+      dropped_high  <= 12'd0;
+      dropped_carry <= 1'b0;
+    end else begin
+      dropped_high  <= dropped_upper;
+      dropped_carry <= 1'b0;
     end
   end
 
@@ -291,17 +394,18 @@ module config_registers (
   // Clock request for the gated units
   // --------------------------------------------------------------------------
   // The gated units see their first edge two cycles after the request rises,
-  // so commands to them wait until the request has been high for two cycles.
+  // or three behind the second gate of a shift group, so commands to them
+  // wait until the request has been high for three cycles.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clock_request <= 1'b0;
-      awake_delay   <= 2'd0;
+      awake_delay   <= 3'd0;
     end else begin
       clock_request <= page_unfinished | is_page_start | is_status_read | control_valid | core_busy;
-      awake_delay   <= {awake_delay[0] & clock_request, clock_request};
+      awake_delay   <= {awake_delay[1:0] & {2{clock_request}}, clock_request};
     end
   end
 
-  assign awake = clock_request & awake_delay[1];
+  assign awake = clock_request & awake_delay[2];
 
 endmodule

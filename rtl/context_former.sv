@@ -47,6 +47,7 @@ module context_former (
   logic         page_continues;
 
   logic [2:0]   in_flight;
+  logic         record_valid;
   logic [2:0]   queue_count;
   logic         queue_idle;
   logic         fetch_row_end;
@@ -72,7 +73,8 @@ module context_former (
   logic [63:0] line_captured;
   logic [15:0] line_rows;
 
-  assign in_flight     = {2'd0, pipe_valid[0]} + {2'd0, pipe_valid[1]} + {2'd0, pipe_valid[2]};
+  assign in_flight     = {2'd0, pipe_valid[0]} + {2'd0, pipe_valid[1]} + {2'd0, pipe_valid[2]}
+                       + {2'd0, record_valid};
   assign fetch_row_end = fetch_block == fetch_width - 10'd1;
   assign fetch_start   = (fetch_state == FETCH_RUN) & ((queue_count + in_flight) < 3'(DEPTH));
 
@@ -215,31 +217,69 @@ module context_former (
     line_captured <= line_rdata;
   end
 
-  assign line_rows = pipe_top[2] ? 16'd0 : line_captured[{pipe_lane[2], 4'd0} +: 16];
+  // Row and lane of the stage 2 read, decoded one stage early so that the
+  // wide selects below run from flops
+  logic [7:0] row_pick;
+  logic [3:0] lane_pick;
+
+  always_ff @(posedge clk) begin
+    row_pick  <= 8'd1 << pipe_row[1];
+    lane_pick <= pipe_top[1] ? 4'd0 : 4'd1 << pipe_lane[1];
+  end
+
+  always_comb begin
+    line_rows = 16'd0;
+    for (int lane = 0; lane < 4; lane++) begin
+      line_rows = line_rows | ({16{lane_pick[lane]}} & line_captured[16*lane +: 16]);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Record of one block row and the two rows above it
   // --------------------------------------------------------------------------
+  // The record is registered ahead of the queue, so the wide read data select
+  // and the queue load never share a cycle.
   logic [7:0] record_current;
   logic [7:0] record_above1;
   logic [7:0] record_above2;
 
   always_comb begin
-    record_current = read_data[{pipe_row[2], 3'd0} +: 8];
-    case (pipe_row[2])
-      3'd0: begin
-        record_above1 = line_rows[15:8];
-        record_above2 = line_rows[7:0];
+    record_current = 8'd0;
+    record_above1  = {8{row_pick[0]}} & line_rows[15:8];
+    record_above2  = ({8{row_pick[0]}} & line_rows[7:0]) | ({8{row_pick[1]}} & line_rows[15:8]);
+    for (int row = 0; row < 8; row++) begin
+      record_current = record_current | ({8{row_pick[row]}} & read_data[8*row +: 8]);
+      if (row >= 1) begin
+        record_above1 = record_above1 | ({8{row_pick[row]}} & read_data[8*(row-1) +: 8]);
       end
-      3'd1: begin
-        record_above1 = read_data[7:0];
-        record_above2 = line_rows[15:8];
+      if (row >= 2) begin
+        record_above2 = record_above2 | ({8{row_pick[row]}} & read_data[8*(row-2) +: 8]);
       end
-      default: begin
-        record_above1 = read_data[{pipe_row[2] - 3'd1, 3'd0} +: 8];
-        record_above2 = read_data[{pipe_row[2] - 3'd2, 3'd0} +: 8];
-      end
-    endcase
+    end
+  end
+
+  logic [7:0] staged_current;
+  logic [7:0] staged_above1;
+  logic [7:0] staged_above2;
+  logic       staged_row_end;
+  logic       staged_page_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid <= 1'b0;
+    end else begin
+      record_valid <= pipe_valid[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pipe_valid[2]) begin
+      staged_current  <= record_current;
+      staged_above1   <= record_above1;
+      staged_above2   <= record_above2;
+      staged_row_end  <= pipe_row_end[2];
+      staged_page_end <= pipe_page_end[2];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -253,10 +293,8 @@ module context_former (
 
   logic       push;
   logic       pop;
-  logic [2:0] push_index;
 
-  assign push       = pipe_valid[2];
-  assign push_index = queue_count - {2'd0, pop};
+  assign push = record_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -266,22 +304,36 @@ module context_former (
     end
   end
 
+  // The load select of each entry is decoded for both cases of pop, which
+  // comes late from the coder's ready.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_queue
+    logic load_kept;
+    logic load_shifted;
+
+    assign load_kept    = push & (queue_count == 3'(entry));
+    assign load_shifted = push & (queue_count == 3'(entry + 1));
+
     always_ff @(posedge clk) begin
-      if (push && push_index == 3'(entry)) begin
-        queue_current[entry]  <= record_current;
-        queue_above1[entry]   <= record_above1;
-        queue_above2[entry]   <= record_above2;
-        queue_row_end[entry]  <= pipe_row_end[2];
-        queue_page_end[entry] <= pipe_page_end[2];
-      end else if (pop) begin
-        if (entry < DEPTH - 1) begin
+      if (pop) begin
+        if (load_shifted) begin
+          queue_current[entry]  <= staged_current;
+          queue_above1[entry]   <= staged_above1;
+          queue_above2[entry]   <= staged_above2;
+          queue_row_end[entry]  <= staged_row_end;
+          queue_page_end[entry] <= staged_page_end;
+        end else if (entry < DEPTH - 1) begin
           queue_current[entry]  <= queue_current[entry + 1];
           queue_above1[entry]   <= queue_above1[entry + 1];
           queue_above2[entry]   <= queue_above2[entry + 1];
           queue_row_end[entry]  <= queue_row_end[entry + 1];
           queue_page_end[entry] <= queue_page_end[entry + 1];
         end
+      end else if (load_kept) begin
+        queue_current[entry]  <= staged_current;
+        queue_above1[entry]   <= staged_above1;
+        queue_above2[entry]   <= staged_above2;
+        queue_row_end[entry]  <= staged_row_end;
+        queue_page_end[entry] <= staged_page_end;
       end
     end
   end

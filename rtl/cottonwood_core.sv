@@ -24,26 +24,40 @@ module cottonwood_core #(
 );
 
   // --------------------------------------------------------------------------
-  // Shift groups
+  // Shift groups and root clock gates
   // --------------------------------------------------------------------------
-  // Each shift group takes one region of the floorplan. Group 3 holds the
-  // pixel capture, the decoder and the buffer rows that take the pixels
-  // (northwest), group 0 the classifier, the colors and the rows that feed
-  // the lanes (north and center), group 1 the mask channel, the context
-  // former and two middle rows (south and west), and group 2 the coder, the
-  // packetizer, the output side and two middle rows (east). Spreading the
-  // rows gives every group about a quarter of the flip-flops.
-  localparam int GROUP_INPUT      = 3;
-  localparam int GROUP_SEGMENTER  = 3;
-  localparam int GROUP_CLASSIFIER = 0;
-  localparam int GROUP_COLORS     = 0;
-  localparam int GROUP_MASK       = 1;
-  localparam int GROUP_CONTEXT    = 1;
-  localparam int GROUP_CODER      = 2;
-  localparam int GROUP_OUTPUT     = 2;
+  // The ungated input side (decoder, input FIFO read side) is in group 3 with
+  // the pixel domain, the output FIFO write side in group 2 with the
+  // half-rate domain. The scan stage sorts at most six root gates into
+  // groups and needs every group at a quarter of the scan flops, so two
+  // groups hold two gates and two hold one gate beside the fixed pixel or
+  // half-rate flops. Each lane of the block buffer (both slots, all rows)
+  // stays behind one gate, because its chains are placed together.
+  //
+  //   gate         group  units
+  //   lane 1         0    lane 1
+  //   lane 2         0    lane 2
+  //   coder          1    coder, packetizer
+  //   context        1    mask buffer, context former
+  //   classifier     2    classifier, lane 3
+  //   segmenter      3    input side, luma range, dispatch, colors, lane 0
+  localparam int GROUP_INPUT  = 3;
+  localparam int GROUP_OUTPUT = 2;
 
-  // Group of each row, row 7 first
-  localparam logic [15:0] ROW_GROUPS = {2'd3, 2'd3, 2'd1, 2'd1, 2'd2, 2'd2, 2'd0, 2'd0};
+  localparam int GATES = 6;
+
+  localparam int GATE_SEGMENTER  = 0;
+  localparam int GATE_CLASSIFIER = 1;
+  localparam int GATE_CODER      = 2;
+  localparam int GATE_LANE_1     = 3;
+  localparam int GATE_CONTEXT    = 4;
+  localparam int GATE_LANE_2     = 5;
+
+  // Group of each gate, gate 5 first
+  localparam logic [2*GATES-1:0] GATE_GROUPS = {2'd0, 2'd1, 2'd0, 2'd1, 2'd2, 2'd3};
+
+  // Gate of each block buffer lane, lane 3 first
+  localparam logic [11:0] LANE_GATES = {3'(GATE_CLASSIFIER), 3'(GATE_LANE_2), 3'(GATE_LANE_1), 3'(GATE_SEGMENTER)};
 
   // --------------------------------------------------------------------------
   // Clocks and resets
@@ -83,35 +97,60 @@ module cottonwood_core #(
   );
 
   // --------------------------------------------------------------------------
-  // Root clock gates, one per group
+  // Root clock gates
   // --------------------------------------------------------------------------
-  // Each enable is retimed on its own group's ungated clock, so no shift path
-  // enters a gate from another group. Shift mode opens every gate.
-  logic       clock_request;
-  logic [3:0] gate_enable;
-  logic [3:0] clk_gated;
+  // Each enable is retimed on the ungated clock of its gate's group, so no
+  // shift path enters a gate from another group. Shift mode opens every gate.
+  logic             clock_request;
+  logic [GATES-1:0] gate_enable;
+  logic [GATES-1:0] clk_gated;
 
-  for (genvar group = 0; group < 4; group++) begin : g_gate
-    always_ff @(posedge clk_group[group] or negedge core_rst_n) begin
+  // Lowest-numbered gate in the same group as a gate
+  function automatic int first_in_group(input int gate);
+    for (int earlier = 0; earlier < gate; earlier++) begin
+      if (GATE_GROUPS[2*earlier +: 2] == GATE_GROUPS[2*gate +: 2]) begin
+        return earlier;
+      end
+    end
+    return gate;
+  endfunction
+
+  for (genvar gate = 0; gate < GATES; gate++) begin : g_gate
+    localparam int GROUP = int'(GATE_GROUPS[2*gate +: 2]);
+    localparam int FIRST = first_in_group(gate);
+
+    // Synthesis merges equal registers on one clock, which would leave the
+    // second gate of a group without an enable register of its own. That
+    // gate takes its enable from the first gate's register instead, and
+    // opens and closes one cycle after it.
+    logic request;
+
+    if (FIRST == gate) begin : g_first
+      assign request = clock_request;
+    end else begin : g_second
+      assign request = gate_enable[FIRST];
+    end
+
+    always_ff @(posedge clk_group[GROUP] or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        gate_enable[group] <= 1'b0;
+        gate_enable[gate] <= 1'b0;
       end else begin
-        gate_enable[group] <= clock_request;
+        gate_enable[gate] <= request;
       end
     end
 
     clock_gate u_clock_gate (
-      .clk         (clk_group[group]),
-      .enable      (gate_enable[group]),
+      .clk         (clk_group[GROUP]),
+      .enable      (gate_enable[gate]),
       .test_enable (shift_mode),
-      .gated_clk   (clk_gated[group])
+      .gated_clk   (clk_gated[gate])
     );
   end
 
-  logic [7:0] clk_row;
+  logic [CLASSIFY_LANES-1:0] clk_lane;
 
-  for (genvar row = 0; row < 8; row++) begin : g_row_clock
-    assign clk_row[row] = clk_gated[ROW_GROUPS[2*row +: 2]];
+  for (genvar lane = 0; lane < CLASSIFY_LANES; lane++) begin : g_lane_clock
+    assign clk_lane[lane] = clk_gated[LANE_GATES[3*(lane % 4) +: 3]];
   end
 
   // --------------------------------------------------------------------------
@@ -213,10 +252,10 @@ module cottonwood_core #(
   segmenter #(
     .LANES (CLASSIFY_LANES)
   ) u_segmenter (
-    .clk                (clk_gated[GROUP_SEGMENTER]),
-    .clk_row            (clk_row),
-    .clk_classifier     (clk_gated[GROUP_CLASSIFIER]),
-    .clk_colors         (clk_gated[GROUP_COLORS]),
+    .clk                (clk_gated[GATE_SEGMENTER]),
+    .clk_lane           (clk_lane),
+    .clk_classifier     (clk_gated[GATE_CLASSIFIER]),
+    .clk_colors         (clk_gated[GATE_SEGMENTER]),
     .rst_n              (core_rst_n),
     .segment_valid      (segment_valid),
     .segment_kind       (segment_kind),
@@ -255,7 +294,7 @@ module cottonwood_core #(
   logic        strip_done;
 
   mask_buffer u_mask_buffer (
-    .clk           (clk_gated[GROUP_MASK]),
+    .clk           (clk_gated[GATE_CONTEXT]),
     .rst_n         (core_rst_n),
     .shift_mode    (shift_mode),
     .write_valid   (mask_write_valid),
@@ -284,7 +323,7 @@ module cottonwood_core #(
   logic       dec_last;
 
   context_former u_context_former (
-    .clk          (clk_gated[GROUP_CONTEXT]),
+    .clk          (clk_gated[GATE_CONTEXT]),
     .rst_n        (core_rst_n),
     .shift_mode   (shift_mode),
     .strip_valid  (strip_valid),
@@ -312,7 +351,7 @@ module cottonwood_core #(
   logic       byte_last;
 
   mq_coder u_mq_coder (
-    .clk         (clk_gated[GROUP_CODER]),
+    .clk         (clk_gated[GATE_CODER]),
     .rst_n       (core_rst_n),
     .shift_mode  (shift_mode),
     .page_start  (page_start),
@@ -333,7 +372,7 @@ module cottonwood_core #(
   logic [15:0] output_write_word;
 
   packetizer u_packetizer (
-    .clk              (clk_gated[GROUP_OUTPUT]),
+    .clk              (clk_gated[GATE_CODER]),
     .rst_n            (core_rst_n),
     .control_valid    (control_valid),
     .control_status   (control_status),

@@ -24,16 +24,38 @@ module mq_code_register (
   output logic        out_last
 );
 
+  // The code register holds C << CT, which a shift without a byte-out leaves
+  // unchanged, so a step adds Qe << CT and a byte-out reads fixed bits and
+  // masks and shifts C by fixed amounts. That shift is chosen last in the
+  // cycle, so it is kept as a one-hot choice beside the raw sum, and the next
+  // step adds all candidate pairs in parallel and picks one sum.
+
+  // --------------------------------------------------------------------------
+  // Byte-out shifts
+  // --------------------------------------------------------------------------
+  // Total shift of C after a step: none, one byte-out of 7 or 8 bits, or two
+  // of 14, 15 or 16 bits together. C keeps only the bits below the carry
+  // position of the next byte.
+  localparam int SHIFTS = 6;
+
+  localparam int SHIFT_0  = 0;
+  localparam int SHIFT_7  = 1;
+  localparam int SHIFT_8  = 2;
+  localparam int SHIFT_14 = 3;
+  localparam int SHIFT_15 = 4;
+  localparam int SHIFT_16 = 5;
+
   // --------------------------------------------------------------------------
   // Operation register
   // --------------------------------------------------------------------------
   logic        op_step;
   logic        op_terminate;
   logic        op_emit;
-  logic [15:0] op_add;
   logic [3:0]  op_shift;
   logic [7:0]  op_byte;
   logic        op_last;
+  logic [43:0] op_addend;
+  logic [43:0] addend_wide;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -52,31 +74,53 @@ module mq_code_register (
   end
 
   always_ff @(posedge clk) begin
-    op_add <= step_add;
     op_shift <= step_shift;
     op_byte <= emit_byte;
     op_last <= emit_last;
+    op_addend <= addend_wide;
   end
 
   assign executing = op_step | op_terminate | op_emit;
 
   // --------------------------------------------------------------------------
-  // C with the previous byte-out applied
+  // Code register
   // --------------------------------------------------------------------------
-  // A byte-out clears the bits of C above the next byte's carry position. The
-  // clear is held as a width and applied here, one cycle late, so the late
-  // byte-out decision does not select all 28 bits of C. It only touches bits
-  // 27:19, which reach the sum through the carry select and not the adder.
-  logic [27:0] code_raw;
-  logic [4:0]  keep;
-  logic [27:0] code;
+  logic [27:0]       code_raw;
+  logic [SHIFTS-1:0] code_shift;
+  logic [27:0]       code;
+
+  // Copy of CT for the flush shifters and the space bound, so that they do
+  // not load the step loop. It is held inverted because synthesis merges
+  // identical registers.
+  logic [3:0]        count_inverted;
+  logic [3:0]        count_copy;
+
+  assign count_copy = ~count_inverted;
+
+  // C with its pending shift applied, and the addend that the same shift
+  // selects. A byte-out shift of s bits leaves CT at count_none + 16 - s,
+  // which is the wide addend shifted right by s.
+  logic [27:0] code_candidate   [SHIFTS];
+  logic [27:0] addend_candidate [SHIFTS];
+
+  assign code_candidate[SHIFT_0]  = code_raw;
+  assign code_candidate[SHIFT_7]  = {1'b0, code_raw[19:0], 7'd0};
+  assign code_candidate[SHIFT_8]  = {1'b0, code_raw[18:0], 8'd0};
+  assign code_candidate[SHIFT_14] = {1'b0, code_raw[12:0], 14'd0};
+  assign code_candidate[SHIFT_15] = {1'b0, code_raw[11:0], 15'd0};
+  assign code_candidate[SHIFT_16] = {1'b0, code_raw[10:0], 16'd0};
+
+  assign addend_candidate[SHIFT_0]  = op_addend[43:16];
+  assign addend_candidate[SHIFT_7]  = op_addend[36:9];
+  assign addend_candidate[SHIFT_8]  = op_addend[35:8];
+  assign addend_candidate[SHIFT_14] = op_addend[29:2];
+  assign addend_candidate[SHIFT_15] = op_addend[28:1];
+  assign addend_candidate[SHIFT_16] = op_addend[27:0];
 
   always_comb begin
-    code = code_raw;
-    for (int bit_index = 19; bit_index < 28; bit_index++) begin
-      if (5'(bit_index) >= keep) begin
-        code[bit_index] = 1'b0;
-      end
+    code = '0;
+    for (int shift = 0; shift < SHIFTS; shift++) begin
+      code = code | ({28{code_shift[shift]}} & code_candidate[shift]);
     end
   end
 
@@ -97,11 +141,6 @@ module mq_code_register (
   logic [3:0] count_14;
   logic [3:0] count_15;
   logic [3:0] count_16;
-  logic [4:0] keep_11;
-  logic [4:0] keep_12;
-  logic [4:0] keep_13;
-  logic [4:0] keep_19;
-  logic [4:0] keep_20;
 
   assign first_due = op_shift >= count;
   assign remain = {1'b0, op_shift} - {1'b0, count};
@@ -115,122 +154,194 @@ module mq_code_register (
   assign count_15 = 4'(5'd15 - remain);
   assign count_16 = 4'(5'd16 - remain);
 
-  assign keep_11 = remain + 5'd11;
-  assign keep_12 = remain + 5'd12;
-  assign keep_13 = remain + 5'd13;
-  assign keep_19 = remain + 5'd19;
-  assign keep_20 = remain + 5'd20;
-
   // --------------------------------------------------------------------------
   // Sum and byte fields
   // --------------------------------------------------------------------------
-  logic [15:0] sum_low;
-  logic        sum_carry;
-  logic [11:0] code_high_incremented;
-  logic [27:0] sum;
-  logic [27:0] first_window;
-  logic [27:0] second_window;
+  logic [27:0] window;
   logic        carry;
   logic        pending_ff;
   logic        pending_fe;
-  logic        first_stuffed;
-  logic [7:0]  first_byte;
-  logic        second_due;
-  logic        second_stuffed;
-  logic [7:0]  second_byte;
 
-  // The add only reaches the upper 12 bits as a carry, so they are selected
-  // between C and C + 1, both ready from the register.
-  mq_prefix_adder #(.WIDTH(16)) u_add (
-    .a         (code[15:0]),
-    .b         (op_add),
-    .carry_in  (1'b0),
-    .sum       (sum_low),
-    .carry_out (sum_carry)
-  );
+  // A byte-out shift of s bits leaves the low s bits of C at 0, so the add
+  // for that shift covers bits 27 to s only.
+  localparam int SHIFT_BITS [SHIFTS] = '{0, 7, 8, 14, 15, 16};
 
-  assign code_high_incremented = code[27:16] + 12'd1;
-  assign sum = {sum_carry ? code_high_incremented : code[27:16], sum_low};
+  logic [27:0] sum_candidate [SHIFTS];
 
-  assign first_window = sum << count;
-  assign carry = first_window[27];
+  for (genvar shift = 0; shift < SHIFTS; shift++) begin : g_add
+    localparam int LOW = SHIFT_BITS[shift];
+
+    mq_prefix_adder #(.WIDTH(28 - LOW)) u_add (
+      .a         (code_candidate[shift][27:LOW]),
+      .b         (addend_candidate[shift][27:LOW]),
+      .carry_in  (1'b0),
+      .sum       (sum_candidate[shift][27:LOW]),
+      .carry_out ()
+    );
+
+    if (LOW > 0) begin : g_low
+      assign sum_candidate[shift][LOW-1:0] = addend_candidate[shift][LOW-1:0];
+    end
+  end
+
+  always_comb begin
+    window = '0;
+    for (int shift = 0; shift < SHIFTS; shift++) begin
+      window = window | ({28{code_shift[shift]}} & sum_candidate[shift]);
+    end
+  end
+
+  assign carry = window[27];
   assign pending_ff = pending == 8'hFF;
   assign pending_fe = pending == 8'hFE;
 
-  // After 0xFF, or after a carry turns B into 0xFF, the next byte takes 7 bits.
-  assign first_stuffed = pending_ff | (carry & pending_fe);
-  assign first_byte = first_stuffed ? {pending_ff & carry, first_window[26:20]} : first_window[26:19];
-
-  assign second_window = first_stuffed ? (sum << (5'(count) + 5'd7)) : (sum << (5'(count) + 5'd8));
-  assign second_due = first_due & (first_stuffed ? second_due_seven : second_due_eight);
-  assign second_stuffed = first_byte == 8'hFF;
-  assign second_byte = second_stuffed ? {1'b0, second_window[26:20]} : second_window[26:19];
-
   // --------------------------------------------------------------------------
-  // Next CT, B and C width
+  // Byte-outs for both values of the carry
   // --------------------------------------------------------------------------
-  logic [3:0] count_step;
-  logic [7:0] pending_step;
-  logic [4:0] keep_step;
+  // The carry is the last bit of the sum. Everything that depends on it is
+  // formed for both of its values and chosen by it at the end.
+  logic              stuffed_if [2];
+  logic [7:0]        first_byte_if [2];
+  logic [7:0]        second_byte_if [2];
+  logic              second_due_if [2];
+  logic              second_stuffed_if [2];
+  logic [3:0]        count_step_if [2];
+  logic [7:0]        pending_step_if [2];
+  logic [SHIFTS-1:0] shift_step_if [2];
 
-  always_comb begin
-    if (second_due) begin
-      if (first_stuffed) begin
-        count_step = second_stuffed ? count_14 : count_15;
-        keep_step = second_stuffed ? keep_13 : keep_12;
+  for (genvar value = 0; value < 2; value++) begin : g_carry
+    logic [27:0] second_window;
+
+    // After 0xFF, or after a carry turns B into 0xFF, the next byte takes 7 bits.
+    assign stuffed_if[value]        = pending_ff | (value[0] & pending_fe);
+    assign first_byte_if[value]     = stuffed_if[value] ? {pending_ff & value[0], window[26:20]} : window[26:19];
+    assign second_window            = stuffed_if[value] ? {1'b0, window[19:0], 7'd0} : {1'b0, window[18:0], 8'd0};
+    assign second_due_if[value]     = first_due & (stuffed_if[value] ? second_due_seven : second_due_eight);
+    assign second_stuffed_if[value] = first_byte_if[value] == 8'hFF;
+    assign second_byte_if[value]    = second_stuffed_if[value] ? {1'b0, second_window[26:20]} : second_window[26:19];
+
+    always_comb begin
+      shift_step_if[value] = '0;
+      if (second_due_if[value]) begin
+        if (stuffed_if[value] && second_stuffed_if[value]) begin
+          count_step_if[value] = count_14;
+          shift_step_if[value][SHIFT_14] = 1'b1;
+        end else if (stuffed_if[value] || second_stuffed_if[value]) begin
+          count_step_if[value] = count_15;
+          shift_step_if[value][SHIFT_15] = 1'b1;
+        end else begin
+          count_step_if[value] = count_16;
+          shift_step_if[value][SHIFT_16] = 1'b1;
+        end
+        pending_step_if[value] = second_byte_if[value];
+      end else if (first_due) begin
+        if (stuffed_if[value]) begin
+          count_step_if[value] = count_7;
+          shift_step_if[value][SHIFT_7] = 1'b1;
+        end else begin
+          count_step_if[value] = count_8;
+          shift_step_if[value][SHIFT_8] = 1'b1;
+        end
+        pending_step_if[value] = first_byte_if[value];
       end else begin
-        count_step = second_stuffed ? count_15 : count_16;
-        keep_step = second_stuffed ? keep_12 : keep_11;
+        count_step_if[value] = count_none;
+        shift_step_if[value][SHIFT_0] = 1'b1;
+        pending_step_if[value] = pending;
       end
-      pending_step = second_byte;
-    end else if (first_due) begin
-      count_step = first_stuffed ? count_7 : count_8;
-      keep_step = first_stuffed ? keep_20 : keep_19;
-      pending_step = first_byte;
-    end else begin
-      count_step = count_none;
-      keep_step = 5'd28;
-      pending_step = pending;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Next CT, B and shift choice
+  // --------------------------------------------------------------------------
+  logic [7:0]        first_byte;
+  logic [3:0]        count_step;
+  logic [7:0]        pending_step;
+  logic [SHIFTS-1:0] shift_step;
+
+  assign first_byte   = first_byte_if[carry];
+  assign count_step   = count_step_if[carry];
+  assign pending_step = pending_step_if[carry];
+  assign shift_step   = shift_step_if[carry];
+
+  // --------------------------------------------------------------------------
+  // Addend of the next operation
+  // --------------------------------------------------------------------------
+  // The next step adds step_add << CT with the CT that this operation leaves.
+  // After a step every candidate CT is count_none plus a constant (count_16
+  // is count_none + 16), so one shift by count_none + 16 covers them all.
+  // Without a step CT stays and the pending shift is applied, which is the
+  // same shift with n = 0 and no byte-out.
+  logic [4:0] shift_wide;
+
+  assign shift_wide  = 5'd16 + {1'b0, count} - (op_step ? {1'b0, op_shift} : 5'd0);
+  assign addend_wide = {28'd0, step_add} << shift_wide;
+
+  // --------------------------------------------------------------------------
+  // Flush start
+  // --------------------------------------------------------------------------
+  // C | 0xFFFF >= C + A reduces to ~C[15:0] >= A. In the aligned register the
+  // low 16 bits of C sit at bit CT.
+  logic [27:0] code_low_aligned;
+  logic [15:0] code_low;
+  logic        terminate_keep;
+  logic [27:0] code_terminated;
+
+  assign code_low_aligned = code >> count_copy;
+  assign code_low = code_low_aligned[15:0];
+  assign terminate_keep = ~code_low >= interval;
+  assign code_terminated = (code | ({12'd0, 16'hFFFF} << count_copy))
+                         & ~({12'd0, terminate_keep, 15'd0} << count_copy);
 
   // --------------------------------------------------------------------------
   // Emitted bytes
   // --------------------------------------------------------------------------
   // The first emit of a page is the byte before the segment and is dropped.
+  // Like the byte-outs, the bytes are formed for both values of the carry.
   logic       first_done;
-  logic [7:0] first_emit;
-  logic [1:0] raw_count;
-  logic [7:0] raw_first;
   logic       drop;
+  logic [7:0] first_emit_if [2];
+  logic [1:0] raw_count_if [2];
+  logic [1:0] out_count_if [2];
+  logic [7:0] out_first_if [2];
 
-  assign first_emit = (carry & !pending_ff) ? pending + 8'd1 : pending;
+  assign drop = !first_done && (op_emit || (op_step && first_due));
 
-  always_comb begin
-    if (op_emit) begin
-      raw_count = 2'd1;
-      raw_first = op_byte;
-    end else if (op_step) begin
-      raw_count = {1'b0, first_due} + {1'b0, second_due};
-      raw_first = first_emit;
-    end else begin
-      raw_count = 2'd0;
-      raw_first = first_emit;
+  assign first_emit_if[0] = pending;
+  assign first_emit_if[1] = pending_ff ? pending : pending + 8'd1;
+
+  for (genvar value = 0; value < 2; value++) begin : g_emit
+    always_comb begin
+      if (op_emit) begin
+        raw_count_if[value] = 2'd1;
+      end else if (op_step) begin
+        raw_count_if[value] = {1'b0, first_due} + {1'b0, second_due_if[value]};
+      end else begin
+        raw_count_if[value] = 2'd0;
+      end
     end
+
+    assign out_count_if[value] = raw_count_if[value] - {1'b0, drop};
+    assign out_first_if[value] = drop ? first_byte_if[value] : (op_emit ? op_byte : first_emit_if[value]);
   end
 
-  assign drop = !first_done && raw_count != 2'd0;
-  assign out_count = raw_count - {1'b0, drop};
-  assign out_first = drop ? first_byte : raw_first;
+  assign out_count  = out_count_if[carry];
+  assign out_first  = out_first_if[carry];
   assign out_second = first_byte;
-  assign out_last = op_emit & op_last;
+  assign out_last   = op_emit & op_last;
 
   // Upper bound of out_count from the registers alone, for the space check.
+  logic       limit_due;
+  logic [4:0] limit_remain;
+
+  assign limit_due    = op_shift >= count_copy;
+  assign limit_remain = {1'b0, op_shift} - {1'b0, count_copy};
+
   always_comb begin
     if (op_emit) begin
       out_count_limit = 2'd1;
-    end else if (op_step && first_due) begin
-      out_count_limit = second_due_seven ? 2'd2 : 2'd1;
+    end else if (op_step && limit_due) begin
+      out_count_limit = (limit_remain >= 5'd7) ? 2'd2 : 2'd1;
     end else begin
       out_count_limit = 2'd0;
     end
@@ -239,31 +350,36 @@ module mq_code_register (
   // --------------------------------------------------------------------------
   // Registers
   // --------------------------------------------------------------------------
-  // FLUSH start: C | 0xFFFF >= C + A reduces to ~C[15:0] >= A.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       code_raw <= '0;
-      keep <= 5'd28;
+      code_shift <= SHIFTS'(1) << SHIFT_0;
       count <= 4'd12;
+      count_inverted <= ~4'd12;
       pending <= 8'd0;
       first_done <= 1'b0;
     end else if (page_init) begin
       code_raw <= '0;
-      keep <= 5'd28;
+      code_shift <= SHIFTS'(1) << SHIFT_0;
       count <= 4'd12;
+      count_inverted <= ~4'd12;
       pending <= 8'd0;
       first_done <= 1'b0;
     end else begin
       if (op_step) begin
-        code_raw <= sum << op_shift;
-        keep <= keep_step;
+        code_raw <= window;
+        code_shift <= shift_step;
         count <= count_step;
+        count_inverted <= ~count_step;
         pending <= pending_step;
       end else if (op_terminate) begin
-        code_raw <= {code[27:16], (~code[15:0] >= interval) ? 16'h7FFF : 16'hFFFF};
-        keep <= 5'd28;
+        code_raw <= code_terminated;
+        code_shift <= SHIFTS'(1) << SHIFT_0;
+      end else begin
+        code_raw <= code;
+        code_shift <= SHIFTS'(1) << SHIFT_0;
       end
-      if (raw_count != 2'd0) begin
+      if (op_emit || (op_step && first_due)) begin
         first_done <= 1'b1;
       end
     end

@@ -127,7 +127,8 @@ module mq_coder (
   // A word written at or after the edge that sampled the read is not in the
   // read data: the write-back register (written at the next edge) and the two
   // writes before it. The newest matching copy wins. The decision now in
-  // stage 4 is handled there, by forwarding.
+  // stage 4 is handled there, by forwarding. All matches are compared one
+  // stage early, against the registers that will hold those words in stage 3.
   logic        s3_valid;
   logic [9:0]  s3_context;
   logic        s3_bit;
@@ -137,9 +138,11 @@ module mq_coder (
   logic [15:0] history_word [2];
   logic [15:0] s3_word;
   logic [7:0]  s3_state;
-  logic [15:0] s3_qe;
   logic        s3_forward;
   logic        s3_same_word;
+  logic        s3_hit_entry;
+  logic        s3_hit_history [2];
+  logic [15:0] s3_qe;
 
   logic        s4_valid;
   logic [9:0]  s4_context;
@@ -157,14 +160,19 @@ module mq_coder (
   always_ff @(posedge clk) begin
     s3_context <= s2_context;
     s3_bit <= s2_bit;
+    s3_hit_entry <= s4_valid && s4_context[9:1] == s2_context[9:1];
+    s3_hit_history[0] <= entry_valid && write_address == s2_context[9:1];
+    s3_hit_history[1] <= history_valid[0] && history_address[0] == s2_context[9:1];
+    s3_forward <= s3_valid && s3_context == s2_context;
+    s3_same_word <= s3_valid && s3_context[9:1] == s2_context[9:1];
   end
 
   always_comb begin
-    if (entry_valid && write_address == s3_context[9:1]) begin
+    if (s3_hit_entry) begin
       s3_word = write_word;
-    end else if (history_valid[0] && history_address[0] == s3_context[9:1]) begin
+    end else if (s3_hit_history[0]) begin
       s3_word = history_word[0];
-    end else if (history_valid[1] && history_address[1] == s3_context[9:1]) begin
+    end else if (s3_hit_history[1]) begin
       s3_word = history_word[1];
     end else begin
       s3_word = state_word;
@@ -172,19 +180,13 @@ module mq_coder (
   end
 
   assign s3_state = s3_context[0] ? s3_word[15:8] : s3_word[7:0];
-  assign s3_forward = s4_valid && s4_context == s3_context;
-  assign s3_same_word = s4_valid && s4_context[9:1] == s3_context[9:1];
 
   mq_probability_table u_probability (
     .index          (s3_state[5:0]),
     .qe             (s3_qe),
     .next_mps_index (),
     .next_lps_index (),
-    .switch_mps     (),
-    .qe_after_mps   (),
-    .qe_after_lps   (),
-    .lps_shift      (),
-    .lps_interval   ()
+    .switch_mps     ()
   );
 
   // --------------------------------------------------------------------------

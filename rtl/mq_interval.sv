@@ -24,41 +24,66 @@ module mq_interval (
   // --------------------------------------------------------------------------
   // Decision registers
   // --------------------------------------------------------------------------
-  logic        decision_bit;
-  logic [5:0]  index;
+  // lps is registered already resolved against the MPS, and Qe already
+  // looked up. A decision on the context coded just before takes that
+  // decision's new state, which is known only late in the cycle. Only Qe and
+  // the MPS are chosen before the edge; the index is kept as its three
+  // candidates and a choice, and picked after the edge, because it is needed
+  // only for table lookups that have time.
+  logic        lps;
   logic        mps;
   logic [15:0] qe;
+  logic [5:0]  index_kept;
+  logic [5:0]  index_lps;
+  logic [5:0]  index_mps;
+  logic        choose_lps;
+  logic        choose_mps;
 
-  logic [15:0] qe_after_mps;
-  logic [15:0] qe_after_lps;
+  logic [5:0]  index;
+
+  assign index = choose_lps ? index_lps : (choose_mps ? index_mps : index_kept);
+
+  // --------------------------------------------------------------------------
+  // Table lookups
+  // --------------------------------------------------------------------------
   logic [5:0]  next_mps_index;
   logic [5:0]  next_lps_index;
   logic        switch_mps;
-  logic [3:0]  lps_shift;
-  logic [15:0] lps_interval;
+  logic [15:0] qe_after_mps;
+  logic [15:0] qe_after_lps;
 
-  mq_probability_table u_next_state (
+  mq_probability_table u_state (
     .index          (index),
     .qe             (),
     .next_mps_index (next_mps_index),
     .next_lps_index (next_lps_index),
-    .switch_mps     (switch_mps),
-    .qe_after_mps   (qe_after_mps),
-    .qe_after_lps   (qe_after_lps),
-    .lps_shift      (lps_shift),
-    .lps_interval   (lps_interval)
+    .switch_mps     (switch_mps)
+  );
+
+  mq_probability_table u_after_lps (
+    .index          (next_lps_index),
+    .qe             (qe_after_lps),
+    .next_mps_index (),
+    .next_lps_index (),
+    .switch_mps     ()
+  );
+
+  mq_probability_table u_after_mps (
+    .index          (next_mps_index),
+    .qe             (qe_after_mps),
+    .next_mps_index (),
+    .next_lps_index (),
+    .switch_mps     ()
   );
 
   // --------------------------------------------------------------------------
   // Interval subtract and compares
   // --------------------------------------------------------------------------
-  logic        lps;
   logic [15:0] difference;
   logic        mps_renorm;
   logic        exchange;
+  logic        fits_once;
   logic        fits_twice;
-
-  assign lps = decision_bit ^ mps;
 
   mq_prefix_adder #(.WIDTH(16)) u_subtract (
     .a         (interval),
@@ -68,9 +93,18 @@ module mq_interval (
     .carry_out ()
   );
 
-  // A is at least 0x8000 and Qe below 0x8000, so A - Qe < 0x8000 is bit 15
-  // of the difference, and A - Qe < Qe is A < 2 Qe, compared beside it.
-  mq_prefix_adder #(.WIDTH(17)) u_compare (
+  // A is at least 0x8000 and Qe below 0x8000, so A - Qe < 0x8000 is
+  // A[14:0] < Qe, and A - Qe < Qe is A < 2 Qe. Both are carries of their own
+  // adders beside the subtract.
+  mq_prefix_adder #(.WIDTH(15)) u_compare_once (
+    .a         (interval[14:0]),
+    .b         (~qe[14:0]),
+    .carry_in  (1'b1),
+    .sum       (),
+    .carry_out (fits_once)
+  );
+
+  mq_prefix_adder #(.WIDTH(17)) u_compare_twice (
     .a         ({1'b0, interval}),
     .b         (~{qe, 1'b0}),
     .carry_in  (1'b1),
@@ -78,7 +112,7 @@ module mq_interval (
     .carry_out (fits_twice)
   );
 
-  assign mps_renorm = !difference[15];
+  assign mps_renorm = !fits_once;
   assign exchange = !fits_twice;
 
   // --------------------------------------------------------------------------
@@ -97,6 +131,21 @@ module mq_interval (
   end
 
   assign difference_normalized = difference << difference_shift;
+
+  // Qe normalized, the new interval after an LPS without exchange
+  logic [3:0]  lps_shift;
+  logic [15:0] lps_interval;
+
+  always_comb begin
+    lps_shift = 4'd15;
+    for (int bit_index = 0; bit_index < 15; bit_index++) begin
+      if (qe[bit_index]) begin
+        lps_shift = 4'(15 - bit_index);
+      end
+    end
+  end
+
+  assign lps_interval = qe << lps_shift;
 
   // --------------------------------------------------------------------------
   // New interval and code register step
@@ -158,15 +207,28 @@ module mq_interval (
   // A decision on the context that is being coded now takes its state from
   // this cycle's update instead of the read, which is one cycle too old.
   always_ff @(posedge clk) begin
-    decision_bit <= load_bit;
     if (load_forward) begin
-      index <= next_index;
+      lps <= load_bit ^ next_mps;
       mps <= next_mps;
       qe <= next_qe;
+      index_kept <= index;
+      index_lps <= next_lps_index;
+      index_mps <= next_mps_index;
     end else begin
-      index <= load_index;
+      lps <= load_bit ^ load_mps;
       mps <= load_mps;
       qe <= load_qe;
+      index_kept <= load_index;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      choose_lps <= 1'b0;
+      choose_mps <= 1'b0;
+    end else begin
+      choose_lps <= load_forward & lps;
+      choose_mps <= load_forward & ~lps & mps_renorm;
     end
   end
 

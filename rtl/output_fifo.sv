@@ -48,14 +48,21 @@ module output_fifo (
   // Write side, core clock
   // ==========================================================================
 
-  assign wr_ready     = (write_pointer ^ read_pointer) != 9'h100;
-  assign write_accept = wr_valid & wr_ready;
+  // wr_ready is registered from the next write pointer and the read pointer
+  // of this cycle. The read pointer only advances, so a stale one can only
+  // hold off a write.
+  logic [8:0] write_pointer_next;
+
+  assign write_accept       = wr_valid & wr_ready;
+  assign write_pointer_next = write_pointer + {8'd0, write_accept};
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_pointer <= '0;
-    end else if (write_accept) begin
-      write_pointer <= write_pointer + 9'd1;
+      wr_ready      <= 1'b1;
+    end else begin
+      write_pointer <= write_pointer_next;
+      wr_ready      <= (write_pointer_next ^ read_pointer) != 9'h100;
     end
   end
 

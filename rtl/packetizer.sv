@@ -64,50 +64,111 @@ module packetizer (
   end
 
   // --------------------------------------------------------------------------
+  // Control packet slot
+  // --------------------------------------------------------------------------
+  // A page start or status packet is taken into the slot at once and waits
+  // there for the engine.
+  logic        slot_valid;
+  logic        slot_status;
+  logic [31:0] slot_payload;
+  logic        control_pending;
+
+  assign control_pending = slot_valid | control_valid;
+
+  // --------------------------------------------------------------------------
   // Packet engine
   // --------------------------------------------------------------------------
   // A packet is taken only while the engine is idle, so no ready signal
-  // depends on the output FIFO. A fixed packet is loaded whole and shifted
-  // out; a mask packet takes its bytes from the queue as it goes.
+  // depends on the output FIFO. The choice is registered and the packet is
+  // loaded in the next cycle, so the wide loads run from flops. A fixed
+  // packet is loaded whole and shifted out; a mask packet takes its bytes
+  // from the queue as it goes.
   logic        active;
   logic        mask_packet;
   logic        mask_header;
   logic        end_packet;
   logic [63:0] fixed_words;
+  logic [63:0] fixed_source;
   logic [1:0]  fixed_left;
+  logic [1:0]  fixed_index;
   logic [3:0]  mask_length;
   logic [3:0]  mask_left;
 
-  logic        output_free;
+  logic        spare_valid;
   logic        emit;
   logic        segment_done;
   logic        mask_ready;
   logic [3:0]  mask_waiting;
+  logic        idle;
   logic        pick_control;
   logic        pick_end;
   logic        pick_mask;
   logic        pick_color;
+  logic        load_control;
+  logic        load_end;
+  logic        load_mask;
+  logic        load_color;
+  logic        load_fixed;
   logic [7:0]  byte_first;
   logic [7:0]  byte_second;
 
-  assign output_free  = ~fifo_valid | fifo_ready;
-  assign emit         = output_free & active;
+  assign emit         = active & ~spare_valid;
   assign segment_done = segment_last & (queue_count == 5'd0);
   assign mask_ready   = (queue_count >= 5'd15) | (segment_last & (queue_count != 5'd0));
   assign mask_waiting = (queue_count >= 5'd15) ? 4'd15 : queue_count[3:0];
   assign byte_first   = queue[queue_read];
   assign byte_second  = queue[queue_read + 4'd1];
 
-  // Priority goes control, page end, mask, color. A page end waits for the
-  // last mask packet, so it never meets a waiting mask packet.
-  assign pick_control = ~active & control_valid;
-  assign pick_end     = ~active & ~control_valid & color_valid & color_end
+  // Priority goes control, page end, mask, color. A control packet still in
+  // the decoder's register counts as waiting, so nothing passes it. A page
+  // end waits for the last mask packet, so it never meets a waiting mask
+  // packet.
+  assign idle         = ~active & ~load_control & ~load_end & ~load_mask & ~load_color;
+  assign pick_control = idle & slot_valid;
+  assign pick_end     = idle & ~control_pending & color_valid & color_end
                       & ((color_strips == 12'd0) | segment_done);
-  assign pick_mask    = ~active & ~control_valid & mask_ready;
-  assign pick_color   = ~active & ~control_valid & color_valid & ~color_end & ~mask_ready;
+  assign pick_mask    = idle & ~control_pending & mask_ready;
+  assign pick_color   = idle & ~control_pending & color_valid & ~color_end & ~mask_ready;
+  assign load_fixed   = load_control | load_end | load_color;
 
-  assign control_ready = pick_control;
-  assign color_ready   = pick_end | pick_color;
+  assign color_ready = load_end | load_color;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_control <= 1'b0;
+      load_end     <= 1'b0;
+      load_mask    <= 1'b0;
+      load_color   <= 1'b0;
+    end else begin
+      load_control <= pick_control;
+      load_end     <= pick_end;
+      load_mask    <= pick_mask;
+      load_color   <= pick_color;
+    end
+  end
+
+  // control_ready is its own flop, the inverse of slot_valid, so that the
+  // decoder does not load the slot's wide select
+  logic slot_valid_next;
+
+  assign slot_valid_next = ~load_control & (slot_valid | control_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid    <= 1'b0;
+      control_ready <= 1'b1;
+    end else begin
+      slot_valid    <= slot_valid_next;
+      control_ready <= ~slot_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~slot_valid) begin
+      slot_status  <= control_status;
+      slot_payload <= control_payload;
+    end
+  end
 
   always_comb begin
     byte_pop = 2'd0;
@@ -130,7 +191,7 @@ module packetizer (
       queue_count <= queue_count + {4'd0, byte_push} - {3'd0, byte_pop};
       if (byte_push & byte_last) begin
         segment_last <= 1'b1;
-      end else if (pick_end) begin
+      end else if (load_end) begin
         segment_last <= 1'b0;
       end
     end
@@ -143,6 +204,7 @@ module packetizer (
       mask_header <= 1'b0;
       end_packet  <= 1'b0;
       fixed_left  <= 2'd0;
+      fixed_index <= 2'd0;
       mask_length <= 4'd0;
       mask_left   <= 4'd0;
     end else if (emit) begin
@@ -155,21 +217,23 @@ module packetizer (
           active    <= mask_left > 4'd2;
         end
       end else begin
-        fixed_left <= fixed_left - 2'd1;
-        active     <= fixed_left != 2'd0;
+        fixed_left  <= fixed_left - 2'd1;
+        fixed_index <= fixed_index + 2'd1;
+        active      <= fixed_left != 2'd0;
       end
-    end else if (pick_control | pick_end | pick_color) begin
+    end else if (load_fixed) begin
       active      <= 1'b1;
       mask_packet <= 1'b0;
-      end_packet  <= pick_end;
-      if (pick_end) begin
+      end_packet  <= load_end;
+      fixed_index <= 2'd0;
+      if (load_end) begin
         fixed_left <= 2'd1;
-      end else if (pick_control) begin
+      end else if (load_control) begin
         fixed_left <= 2'd2;
       end else begin
         fixed_left <= 2'd3;
       end
-    end else if (pick_mask) begin
+    end else if (load_mask) begin
       active      <= 1'b1;
       mask_packet <= 1'b1;
       mask_header <= 1'b1;
@@ -179,24 +243,30 @@ module packetizer (
     end
   end
 
-  // Fixed packets, header word first; fixed_left counts the words after it
-  always_ff @(posedge clk) begin
-    if (emit & ~mask_packet) begin
-      fixed_words <= {fixed_words[47:0], 16'd0};
-    end else if (pick_control) begin
-      if (control_status) begin
-        fixed_words <= {HEADER_STATUS, 4'd0, control_payload[31:28],
-                        4'd0, control_payload[27:24], control_payload[23:16],
-                        control_payload[15:0], 16'd0};
+  // Fixed packets, header word first. fixed_left counts the words after the
+  // current one and fixed_index selects it, so the packet register is only
+  // loaded and never shifted.
+  always_comb begin
+    if (slot_valid) begin
+      if (slot_status) begin
+        fixed_source = {HEADER_STATUS, 4'd0, slot_payload[31:28],
+                        4'd0, slot_payload[27:24], slot_payload[23:16],
+                        slot_payload[15:0], 16'd0};
       end else begin
-        fixed_words <= {HEADER_PAGE_START, 8'd0,
-                        3'd0, control_payload[24:20], control_payload[19:12],
-                        4'd0, control_payload[11:8], control_payload[7:0], 16'd0};
+        fixed_source = {HEADER_PAGE_START, 8'd0,
+                        3'd0, slot_payload[24:20], slot_payload[19:12],
+                        4'd0, slot_payload[11:8], slot_payload[7:0], 16'd0};
       end
-    end else if (pick_end) begin
-      fixed_words <= {HEADER_PAGE_END, 7'd0, color_short, 4'd0, color_strips, 32'd0};
-    end else if (pick_color) begin
-      fixed_words <= {HEADER_COLOR, 6'd0, color_flags, color_foreground, color_background};
+    end else if (color_end) begin
+      fixed_source = {HEADER_PAGE_END, 7'd0, color_short, 4'd0, color_strips, 32'd0};
+    end else begin
+      fixed_source = {HEADER_COLOR, 6'd0, color_flags, color_foreground, color_background};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_fixed) begin
+      fixed_words <= fixed_source;
     end
   end
 
@@ -208,7 +278,7 @@ module packetizer (
 
   always_comb begin
     if (!mask_packet) begin
-      word          = fixed_words[63:48];
+      word          = fixed_words[48 - 16*fixed_index +: 16];
       word_page_end = end_packet & (fixed_left == 2'd0);
     end else if (mask_header) begin
       word          = {TYPE_MASK, 1'b0, mask_length, byte_first};
@@ -219,24 +289,43 @@ module packetizer (
     end
   end
 
-  logic fifo_page_end;
+  // The output register has a spare behind it, so emit does not wait on the
+  // FIFO's ready. A word made while the output register is held goes to the
+  // spare, and the engine stops until the spare is empty.
+  logic        fifo_page_end;
+  logic        output_free;
+  logic [15:0] spare_word;
+  logic        spare_page_end;
+
+  assign output_free = ~fifo_valid | fifo_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_valid       <= 1'b0;
       fifo_word        <= 16'd0;
       fifo_page_end    <= 1'b0;
+      spare_valid      <= 1'b0;
       page_end_written <= 1'b0;
     end else begin
       if (output_free) begin
-        fifo_valid    <= active;
-        fifo_word     <= word;
-        fifo_page_end <= word_page_end;
+        fifo_valid    <= spare_valid | emit;
+        fifo_word     <= spare_valid ? spare_word : word;
+        fifo_page_end <= spare_valid ? spare_page_end : word_page_end;
+        spare_valid   <= 1'b0;
+      end else if (emit) begin
+        spare_valid <= 1'b1;
       end
       page_end_written <= fifo_valid & fifo_ready & fifo_page_end;
     end
   end
 
-  assign busy = active | fifo_valid | (queue_count != 5'd0);
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      spare_word     <= word;
+      spare_page_end <= word_page_end;
+    end
+  end
+
+  assign busy = ~idle | slot_valid | fifo_valid | spare_valid | (queue_count != 5'd0);
 
 endmodule

@@ -6,7 +6,7 @@ module segmenter #(
   parameter int LANES = 2
 ) (
   input  logic        clk,
-  input  logic [7:0]  clk_row,
+  input  logic [LANES-1:0] clk_lane,
   input  logic        clk_classifier,
   input  logic        clk_colors,
   input  logic        rst_n,
@@ -72,6 +72,7 @@ module segmenter #(
   // Slot state of both block buffers
   // --------------------------------------------------------------------------
   slot_state_t slot_state      [2];
+  slot_state_t slot_state_next [2];
   item_t       slot_item       [2];
   logic        slot_strip_end  [2];
   logic        slot_page_last  [2];
@@ -94,6 +95,7 @@ module segmenter #(
   logic         block_last;
   logic         slot_open;
   logic         slot_empty;
+  logic         fill_slot_next;
   logic         take_pixel;
   logic         take_open;
   logic         take_close;
@@ -101,18 +103,76 @@ module segmenter #(
   logic         place_end;
   logic         strip_continues;
 
+  // --------------------------------------------------------------------------
+  // Command registers
+  // --------------------------------------------------------------------------
+  // Commands pass through the command register, and one that arrives while
+  // that register is kept waits in the spare register.
+  logic         command_valid;
+  logic [1:0]   command_kind;
+  logic [23:0]  command_data;
+  logic [7:0]   command_threshold;
+  logic         command_page_last;
+  logic         command_ready;
+  logic         command_free;
+
+  logic         spare_valid;
+  logic [1:0]   spare_kind;
+  logic [23:0]  spare_data;
+  logic [7:0]   spare_threshold;
+  logic         spare_page_last;
+
+  logic         spare_valid_next;
+
+  assign command_free     = ~command_valid | command_ready;
+  assign spare_valid_next = ~command_free & (spare_valid | segment_valid);
+
+  // segment_ready is its own flop, the inverse of spare_valid, so that the
+  // decoder does not load the spare's wide select
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+      spare_valid   <= 1'b0;
+      segment_ready <= 1'b1;
+    end else begin
+      if (command_free) begin
+        command_valid <= spare_valid | segment_valid;
+      end
+      spare_valid   <= spare_valid_next;
+      segment_ready <= ~spare_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_free) begin
+      command_kind      <= spare_valid ? spare_kind : segment_kind;
+      command_data      <= spare_valid ? spare_data : segment_data;
+      command_threshold <= spare_valid ? spare_threshold : segment_threshold;
+      command_page_last <= spare_valid ? spare_page_last : segment_page_last;
+    end
+    if (~spare_valid) begin
+      spare_kind      <= segment_kind;
+      spare_data      <= segment_data;
+      spare_threshold <= segment_threshold;
+      spare_page_last <= segment_page_last;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Input side
+  // --------------------------------------------------------------------------
   assign block_last = block_index == last_block;
-  assign slot_open  = (slot_state[fill_slot] == SLOT_EMPTY) | (slot_state[fill_slot] == SLOT_FILLING);
-  assign slot_empty = slot_state[fill_slot] == SLOT_EMPTY;
 
-  assign segment_ready = (input_state == INPUT_IDLE)
-                       | ((input_state == INPUT_ACTIVE) & ((segment_kind != KIND_PIXEL) | slot_open));
+  assign command_ready = (input_state == INPUT_IDLE)
+                       | ((input_state == INPUT_ACTIVE) & ((command_kind != KIND_PIXEL) | slot_open));
 
-  assign take_open    = segment_valid & (input_state == INPUT_IDLE) & (segment_kind == KIND_OPEN);
-  assign take_pixel   = segment_valid & (input_state == INPUT_ACTIVE) & (segment_kind == KIND_PIXEL) & slot_open;
-  assign take_close   = segment_valid & (input_state == INPUT_ACTIVE) & (segment_kind == KIND_CLOSE);
+  assign take_open    = command_valid & (input_state == INPUT_IDLE) & (command_kind == KIND_OPEN);
+  assign take_pixel   = command_valid & (input_state == INPUT_ACTIVE) & (command_kind == KIND_PIXEL) & slot_open;
+  assign take_close   = command_valid & (input_state == INPUT_ACTIVE) & (command_kind == KIND_CLOSE);
   assign place_filler = (input_state == INPUT_FILLER) & slot_empty;
   assign place_end    = (input_state == INPUT_END) & slot_empty;
+
+  assign fill_slot_next = fill_slot ^ ((take_pixel & (fill_count == 6'd63)) | place_filler | place_end);
 
   // The first pixel of a later strip tells that the strip before it was not
   // the page's last, so that strip can be handed to the coder.
@@ -131,25 +191,26 @@ module segmenter #(
     end else begin
       if (take_open) begin
         input_state     <= INPUT_ACTIVE;
-        width_blocks    <= segment_data[9:0];
-        last_block      <= segment_data[9:0] - 10'd1;
+        width_blocks    <= command_data[9:0];
+        last_block      <= command_data[9:0] - 10'd1;
         fill_count      <= 6'd0;
         block_index     <= 10'd0;
         strips_received <= 12'd0;
         short_page      <= 1'b0;
       end
 
+      fill_slot <= fill_slot_next;
+
       if (take_pixel) begin
         fill_count <= fill_count + 6'd1;
         if (fill_count == 6'd63) begin
-          fill_slot <= ~fill_slot;
           if (block_last) begin
             block_index     <= 10'd0;
             strips_received <= strips_received + 12'd1;
           end else begin
             block_index <= block_index + 10'd1;
           end
-          if (segment_page_last) begin
+          if (command_page_last) begin
             input_state <= INPUT_END;
           end
         end
@@ -167,7 +228,6 @@ module segmenter #(
       end
 
       if (place_filler) begin
-        fill_slot <= ~fill_slot;
         if (block_last) begin
           block_index     <= 10'd0;
           strips_received <= strips_received + 12'd1;
@@ -178,7 +238,6 @@ module segmenter #(
       end
 
       if (place_end) begin
-        fill_slot   <= ~fill_slot;
         input_state <= INPUT_IDLE;
       end
     end
@@ -189,7 +248,6 @@ module segmenter #(
   // --------------------------------------------------------------------------
   logic        write_valid;
   logic        write_slot;
-  logic [5:0]  write_index;
   logic [23:0] write_pixel;
   logic        write_first;
   logic        write_last;
@@ -205,8 +263,7 @@ module segmenter #(
   always_ff @(posedge clk) begin
     if (take_pixel) begin
       write_slot  <= fill_slot;
-      write_index <= fill_count;
-      write_pixel <= segment_data;
+      write_pixel <= command_data;
       write_first <= fill_count == 6'd0;
       write_last  <= fill_count == 6'd63;
     end
@@ -299,11 +356,15 @@ module segmenter #(
   logic                  dispatch_flat;
   logic [7:0]            dispatch_level;
   logic [9:0]            next_block;
+  logic [9:0]            next_block_following;
+  logic                  next_block_first;
   logic                  next_half;
   logic [1:0]            in_flight;
+  logic                  drain_slot_next;
 
   logic                  dispatch_last_group;
   logic                  head_ready;
+  logic                  start_ready;
   logic                  start_block;
   logic                  start_end;
   logic                  color_taken;
@@ -320,51 +381,66 @@ module segmenter #(
   logic                  tail_filler;
   logic                  tail_flat;
 
-  assign dispatch_last_group = dispatch_active & (dispatch_group == GROUP_BITS'(GROUPS - 1));
-  assign head_ready       = slot_state[drain_slot] == SLOT_READY;
-
   // At most two blocks between dispatch and the packetizer, so the dividers and
-  // the color register are always free when a block's sums arrive.
-  assign start_block = head_ready & (slot_item[drain_slot] != ITEM_END)
+  // the color register are always free when a block's sums arrive. The start
+  // is registered, because it loads most of the dispatch registers; a block
+  // then starts one cycle after its conditions hold, and none of them can
+  // turn false in between.
+  assign start_ready = ~start_block & head_ready & (slot_item[drain_slot] != ITEM_END)
                      & (~dispatch_active | dispatch_last_group)
                      & (in_flight < 2'd2)
-                     & ((next_block != 10'd0) | half_free[next_half]);
+                     & (~next_block_first | half_free[next_half]);
 
   assign start_end   = head_ready & (slot_item[drain_slot] == ITEM_END)
                      & ~dispatch_active & (in_flight == 2'd0);
 
-  assign color_taken = color_valid & color_ready & ~color_end;
+  assign color_taken     = color_valid & color_ready & ~color_end;
+  assign drain_slot_next = drain_slot ^ (start_block | start_end);
 
+  // The last group, the first block of a strip and a ready head slot are
+  // kept in flops, since they gate the start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drain_slot   <= 1'b0;
-      dispatch_active <= 1'b0;
-      dispatch_slot   <= 1'b0;
-      dispatch_group  <= '0;
-      next_block   <= 10'd0;
-      next_half    <= 1'b0;
-      in_flight    <= 2'd0;
+      start_block          <= 1'b0;
+      drain_slot           <= 1'b0;
+      dispatch_active      <= 1'b0;
+      dispatch_slot        <= 1'b0;
+      dispatch_group       <= '0;
+      dispatch_last_group  <= 1'b0;
+      next_block           <= 10'd0;
+      next_block_following <= 10'd1;
+      next_block_first     <= 1'b1;
+      next_half            <= 1'b0;
+      in_flight            <= 2'd0;
     end else begin
+      start_block <= start_ready;
+
       if (start_block) begin
-        drain_slot   <= ~drain_slot;
-        dispatch_active <= 1'b1;
-        dispatch_slot   <= drain_slot;
-        dispatch_group  <= '0;
+        dispatch_active     <= 1'b1;
+        dispatch_slot       <= drain_slot;
+        dispatch_group      <= '0;
+        dispatch_last_group <= 1'b0;
         if (slot_strip_end[drain_slot]) begin
-          next_block <= 10'd0;
-          next_half  <= ~next_half;
+          next_block       <= 10'd0;
+          next_block_first <= 1'b1;
+          next_half        <= ~next_half;
         end else begin
-          next_block <= next_block + 10'd1;
+          next_block       <= next_block_following;
+          next_block_first <= 1'b0;
         end
       end else if (dispatch_last_group) begin
-        dispatch_active <= 1'b0;
+        dispatch_active     <= 1'b0;
+        dispatch_last_group <= 1'b0;
       end else if (dispatch_active) begin
-        dispatch_group <= dispatch_group + 1'b1;
+        dispatch_group      <= dispatch_group + 1'b1;
+        dispatch_last_group <= dispatch_group == GROUP_BITS'(GROUPS - 2);
       end
 
-      if (start_end) begin
-        drain_slot <= ~drain_slot;
-      end
+      drain_slot <= drain_slot_next;
+
+      // Blocks start at least GROUPS cycles apart, so the registered
+      // increment is always up to date at a start.
+      next_block_following <= next_block + 10'd1;
 
       in_flight <= in_flight + {1'b0, start_block} - {1'b0, color_taken};
     end
@@ -394,6 +470,25 @@ module segmenter #(
   // Slot bookkeeping
   // --------------------------------------------------------------------------
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    always_comb begin
+      slot_state_next[slot] = slot_state[slot];
+      if (take_pixel && fill_slot == slot[0]) begin
+        slot_state_next[slot] = (fill_count == 6'd63) ? SLOT_WAIT : SLOT_FILLING;
+      end
+      if (take_close && fill_slot == slot[0] && slot_state[slot] == SLOT_FILLING) begin
+        slot_state_next[slot] = SLOT_EMPTY;
+      end
+      if ((place_filler || place_end) && fill_slot == slot[0]) begin
+        slot_state_next[slot] = SLOT_READY;
+      end
+      if (range_d_done && range_d_slot == slot[0]) begin
+        slot_state_next[slot] = SLOT_READY;
+      end
+      if ((dispatch_last_group && dispatch_slot == slot[0]) || (start_end && drain_slot == slot[0])) begin
+        slot_state_next[slot] = SLOT_EMPTY;
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_state[slot]     <= SLOT_EMPTY;
@@ -401,41 +496,26 @@ module segmenter #(
         slot_strip_end[slot] <= 1'b0;
         slot_page_last[slot] <= 1'b0;
       end else begin
-        if (take_pixel && fill_slot == slot[0]) begin
-          if (fill_count == 6'd63) begin
-            slot_state[slot]     <= SLOT_WAIT;
-            slot_item[slot]      <= ITEM_NORMAL;
-            slot_strip_end[slot] <= block_last;
-            slot_page_last[slot] <= segment_page_last;
-          end else begin
-            slot_state[slot] <= SLOT_FILLING;
-          end
-        end
-        if (take_close && fill_slot == slot[0] && slot_state[slot] == SLOT_FILLING) begin
-          slot_state[slot] <= SLOT_EMPTY;
+        slot_state[slot] <= slot_state_next[slot];
+        if (take_pixel && fill_slot == slot[0] && fill_count == 6'd63) begin
+          slot_item[slot]      <= ITEM_NORMAL;
+          slot_strip_end[slot] <= block_last;
+          slot_page_last[slot] <= command_page_last;
         end
         if (place_filler && fill_slot == slot[0]) begin
-          slot_state[slot]     <= SLOT_READY;
           slot_item[slot]      <= ITEM_FILLER;
           slot_strip_end[slot] <= block_last;
           slot_page_last[slot] <= block_last;
         end
         if (place_end && fill_slot == slot[0]) begin
-          slot_state[slot] <= SLOT_READY;
-          slot_item[slot]  <= ITEM_END;
-        end
-        if (range_d_done && range_d_slot == slot[0]) begin
-          slot_state[slot] <= SLOT_READY;
-        end
-        if ((dispatch_last_group && dispatch_slot == slot[0]) || (start_end && drain_slot == slot[0])) begin
-          slot_state[slot] <= SLOT_EMPTY;
+          slot_item[slot] <= ITEM_END;
         end
       end
     end
 
     always_ff @(posedge clk) begin
       if (take_pixel && fill_slot == slot[0] && fill_count == 6'd0) begin
-        slot_threshold[slot] <= segment_threshold;
+        slot_threshold[slot] <= command_threshold;
       end
       if (range_d_done && range_d_slot == slot[0]) begin
         slot_flat[slot]  <= range_d_spread < slot_threshold[slot];
@@ -444,19 +524,49 @@ module segmenter #(
     end
   end
 
+  // The state of the slot being filled, and whether the slot to drain is
+  // ready, are kept in flops, so neither side waits on the slot select.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_open  <= 1'b1;
+      slot_empty <= 1'b1;
+      head_ready <= 1'b0;
+    end else begin
+      slot_open  <= (slot_state_next[fill_slot_next] == SLOT_EMPTY) | (slot_state_next[fill_slot_next] == SLOT_FILLING);
+      slot_empty <= slot_state_next[fill_slot_next] == SLOT_EMPTY;
+      head_ready <= slot_state_next[drain_slot_next] == SLOT_READY;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Block buffer rows
   // --------------------------------------------------------------------------
   // A fill shifts the pixel into chain (index mod LANES) of its slot; a drain
   // shifts every chain of the slot, and the lanes read the heads in row 0.
+  logic [2*LANES-1:0]    buffer_shift_next;
   logic [2*LANES-1:0]    buffer_shift;
   logic [2*LANES*24-1:0] chain_link [9];
   logic [LANES*24-1:0]   group_pixels;
 
+  // The shift enables are registered, from the next state of the write and
+  // dispatch registers, because each one fans out to a whole chain.
   for (genvar slot = 0; slot < 2; slot++) begin : g_shift_slot
+    logic drain_next;
+
+    assign drain_next = start_block ? ((slot_item[drain_slot] != ITEM_FILLER) & (drain_slot == slot[0]))
+                                    : (dispatch_active & ~dispatch_last_group & ~dispatch_filler & (dispatch_slot == slot[0]));
+
     for (genvar chain = 0; chain < LANES; chain++) begin : g_shift_chain
-      assign buffer_shift[slot*LANES + chain] = (write_valid & (write_slot == slot[0]) & ((32'(write_index) % LANES) == chain))
-                                              | (dispatch_active & ~dispatch_filler & (dispatch_slot == slot[0]));
+      assign buffer_shift_next[slot*LANES + chain] = (take_pixel & (fill_slot == slot[0]) & ((32'(fill_count) % LANES) == chain))
+                                                   | drain_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_shift <= '0;
+    end else begin
+      buffer_shift <= buffer_shift_next;
     end
   end
 
@@ -466,7 +576,7 @@ module segmenter #(
     segmenter_buffer_row #(
       .LANES (LANES)
     ) u_row (
-      .clk       (clk_row[row]),
+      .clk_lane  (clk_lane),
       .shift     (buffer_shift),
       .shift_in  (chain_link[row + 1]),
       .shift_out (chain_link[row])

@@ -5,7 +5,7 @@
 module segmenter_buffer_row #(
   parameter int LANES = 2
 ) (
-  input  logic                  clk,
+  input  logic [LANES-1:0]      clk_lane,
 
   // Shift enable of each chain of each slot
   input  logic [2*LANES-1:0]    shift,
@@ -17,14 +17,16 @@ module segmenter_buffer_row #(
 
   // Each slot holds LANES shift chains; chain j takes pixels j, j+LANES, ...
   // of the block, so after a fill its head holds the pixel that lane j needs
-  // first and a drain shifts all chains of the slot once per group.
+  // first and a drain shifts all chains of the slot once per group. A chain
+  // runs on the clock of its lane, since the chains of one lane are placed
+  // together.
   localparam int DEPTH = 8 / LANES;
 
   for (genvar chain = 0; chain < 2 * LANES; chain++) begin : g_chain
     logic [23:0] pixel [DEPTH];
 
     for (genvar position = 0; position < DEPTH; position++) begin : g_position
-      always_ff @(posedge clk) begin
+      always_ff @(posedge clk_lane[chain % LANES]) begin
         if (shift[chain]) begin
           if (position == DEPTH - 1) begin
             pixel[position] <= shift_in[chain*24 +: 24];

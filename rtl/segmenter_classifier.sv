@@ -133,34 +133,53 @@ module segmenter_classifier #(
   end
 
   // --------------------------------------------------------------------------
-  // Stage 4: lane sums per class and the mask word
+  // Stage 4: lane sums and the mask word
   // --------------------------------------------------------------------------
+  // Only the foreground sum waits on the mask. The sum of all pixels is kept
+  // beside it, and the background sum is their difference at the end of the
+  // block.
   logic        s4_valid;
   logic        s4_first;
   logic        s4_last;
   logic [9:0]  s4_foreground [3];
-  logic [9:0]  s4_background [3];
+  logic [9:0]  s4_all [3];
   logic [2:0]  s4_count;
 
+  // The lanes are added in pairs first, so the adders form a tree.
+  localparam int PAIRS = (LANES + 1) / 2;
+
   for (genvar channel = 0; channel < 3; channel++) begin : g_lane_sum
+    logic [9:0] lane_all        [2*PAIRS];
+    logic [9:0] lane_foreground [2*PAIRS];
+    logic [9:0] pair_all        [PAIRS];
+    logic [9:0] pair_foreground [PAIRS];
     logic [9:0] foreground;
-    logic [9:0] background;
+    logic [9:0] all;
 
     always_comb begin
-      foreground = 10'd0;
-      background = 10'd0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (s3_mask[lane]) begin
-          foreground = foreground + {2'd0, s3_pixels[lane*24 + 16 - 8*channel +: 8]};
-        end else begin
-          background = background + {2'd0, s3_pixels[lane*24 + 16 - 8*channel +: 8]};
+      for (int lane = 0; lane < 2 * PAIRS; lane++) begin
+        lane_all[lane]        = 10'd0;
+        lane_foreground[lane] = 10'd0;
+        if (lane < LANES) begin
+          lane_all[lane]        = {2'd0, s3_pixels[lane*24 + 16 - 8*channel +: 8]};
+          lane_foreground[lane] = s3_mask[lane] ? lane_all[lane] : 10'd0;
         end
+      end
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        pair_all[pair]        = lane_all[2*pair] + lane_all[2*pair + 1];
+        pair_foreground[pair] = lane_foreground[2*pair] + lane_foreground[2*pair + 1];
+      end
+      all = 10'd0;
+      foreground = 10'd0;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        all        = all + pair_all[pair];
+        foreground = foreground + pair_foreground[pair];
       end
     end
 
     always_ff @(posedge clk) begin
       s4_foreground[channel] <= foreground;
-      s4_background[channel] <= background;
+      s4_all[channel]        <= all;
     end
   end
 
@@ -200,23 +219,23 @@ module segmenter_classifier #(
   // Stage 5: block accumulators
   // --------------------------------------------------------------------------
   logic [13:0] foreground_total [3];
-  logic [13:0] background_total [3];
+  logic [13:0] all_total [3];
 
   for (genvar channel = 0; channel < 3; channel++) begin : g_accumulate
     always_ff @(posedge clk) begin
       if (s4_valid) begin
-        foreground_total[channel] <= (s4_first ? 14'd0 : foreground_total[channel]) + {4'd0, s4_foreground[channel]};
-        background_total[channel] <= (s4_first ? 14'd0 : background_total[channel]) + {4'd0, s4_background[channel]};
+        foreground_total[channel] <= s4_first ? {4'd0, s4_foreground[channel]} : foreground_total[channel] + {4'd0, s4_foreground[channel]};
+        all_total[channel]        <= s4_first ? {4'd0, s4_all[channel]} : all_total[channel] + {4'd0, s4_all[channel]};
       end
     end
 
     assign foreground_sum[28 - 14*channel +: 14] = foreground_total[channel];
-    assign background_sum[28 - 14*channel +: 14] = background_total[channel];
+    assign background_sum[28 - 14*channel +: 14] = all_total[channel] - foreground_total[channel];
   end
 
   always_ff @(posedge clk) begin
     if (s4_valid) begin
-      foreground_count <= (s4_first ? 7'd0 : foreground_count) + {4'd0, s4_count};
+      foreground_count <= s4_first ? {4'd0, s4_count} : foreground_count + {4'd0, s4_count};
     end
   end
 

@@ -17,19 +17,24 @@ module segmenter_divider (
   logic [7:0] pending;
 
   logic [6:0] partial_high;
+  logic [7:0] trial_high;
   logic       bit_high;
   logic [5:0] remainder_high;
   logic [6:0] partial_low;
+  logic [7:0] trial_low;
   logic       bit_low;
   logic [5:0] remainder_low;
 
+  // Each quotient bit is the carry of one trial subtraction
   assign partial_high   = {remainder, pending[7]};
-  assign bit_high       = partial_high >= divisor;
-  assign remainder_high = bit_high ? 6'(partial_high - divisor) : partial_high[5:0];
+  assign trial_high     = {1'b0, partial_high} - {1'b0, divisor};
+  assign bit_high       = ~trial_high[7];
+  assign remainder_high = bit_high ? trial_high[5:0] : partial_high[5:0];
 
   assign partial_low    = {remainder_high, pending[6]};
-  assign bit_low        = partial_low >= divisor;
-  assign remainder_low  = bit_low ? 6'(partial_low - divisor) : partial_low[5:0];
+  assign trial_low      = {1'b0, partial_low} - {1'b0, divisor};
+  assign bit_low        = ~trial_low[7];
+  assign remainder_low  = bit_low ? trial_low[5:0] : partial_low[5:0];
 
   always_ff @(posedge clk) begin
     if (load) begin

@@ -36,7 +36,7 @@ set_false_path -from [get_ports rst_n]
 set flops    [get_cells -filter "ref_name =~ sg13g2_dfrbp*"]
 set macro    [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
 set interval [get_cells interval*]
-set code     [get_cells -filter "ref_name =~ sg13g2_dfrbp*" {u_code_register.code* u_code_register.keep* count* pending*}]
+set code     [get_cells -filter "ref_name =~ sg13g2_dfrbp*" {u_code_register.code* count* pending*}]
 
 report_checks -path_delay max -from $flops -to $flops -fields {fanout net} -digits 3 \
   > $out/register_path.txt
