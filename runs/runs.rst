@@ -49,3 +49,12 @@ stage did not produce the figure.
      - --
      - --
      - 668,113
+   * - 003
+     - six root gates, registered control paths
+     - scan stitching
+     - +0.713
+     - 0.000
+     - --
+     - --
+     - --
+     - 703,842
