@@ -12,11 +12,12 @@ to 19 from a second reading of the plan. Findings 1 to 7 are serious, as are 15
 to 17 and 19.
 
 The table gives each finding's failing case, its fix and the test or run that
-covers it. The last column states whether that test exists in the project now.
+covers it. The last column states whether that test exists in the project now and has
+been run on the design; the runs are recorded in ``runs/``.
 
 .. list-table:: Findings
    :header-rows: 1
-   :widths: 3 30 8 30 30 7
+   :widths: 3 30 8 30 30 12
 
    * - #
      - Failing case
@@ -29,49 +30,49 @@ covers it. The last column states whether that test exists in the project now.
      - serious
      - Two-port 512x16 state SRAM, read ahead on port A, written back on port B, with a bypass of every later write.
      - Bench runs ``contexts`` and ``workload``, byte for byte against the model; placed timing of the state loop.
-     - planned
+     - yes
    * - 2
      - Two 784 um mask macros and a center gap need 1,709 um of width against a 1,640 um core.
      - serious
      - Core of about 1,740 x 1,510 um with three macro rows along the south edge.
      - Floorplan check script in CI; first placement.
-     - planned
+     - yes
    * - 3
      - On the turned FIFO macros the Metal4 supply pins run parallel to Metal5, so no via forms.
      - serious
      - TopMetal1 stripes with via stacks across the turned macros.
      - Supply check at the power grid stage in CI; sign-off grid and macros checks.
-     - planned
+     - yes; sign-off grid open
    * - 4
      - A new width and strip count are taken while the coder still codes the previous page's last strip.
      - serious
      - Setup words are held at the FIFO head until the previous page's end packet is written; the flat threshold is latched per block.
      - Bench runs ``pages`` and ``text``.
-     - planned
+     - yes
    * - 5
      - With the strip count set too large the page never ends; set too small, the extra strips hang the chip.
      - serious
      - PAGE_END or the next PAGE_START closes a page; the end packet carries strips received and a short-page flag; pixels outside a page are dropped and counted.
      - Bench run ``short_tall``.
-     - planned
+     - yes
    * - 6
      - scan_en falls while a delayed group edge is still on its way, so later groups take functional data or an extra edge.
      - serious
      - clk is held low one period around each scan_en edge; each group's scan enable passes that group's own delay taps.
      - Bench run ``scan`` (protocol on RTL); scan shift simulation of the final netlist at both corners.
-     - open
+     - yes (run on a placed database)
    * - 7
      - Shift hold from group 0 to a D pin in group 3 misses by up to 16 ns.
      - serious
      - Hold is cut to scan flops' D pins in the shift SDC only, with a proof that every scan enable is 1 there.
      - Sign-off timing in shift; the scan enable proof.
-     - open
+     - proof yes; timing open
    * - 8
      - A 7-byte color packet leaves an odd byte in a 16-bit FIFO word at page end.
      - minor
      - Every packet has an even length; a color packet is 8 bytes.
      - Case ``text`` (odd count of non-flat blocks); the bench's length check on every packet.
-     - planned
+     - yes
    * - 9
      - SRAM input hold is 1.05 ns at real slews, not 0.85 ns.
      - minor
@@ -83,7 +84,7 @@ covers it. The last column states whether that test exists in the project now.
      - minor
      - Steps of 2.4 to 2.6 ns, groups matched within 0.2 ns, 2.0 ns between the last edge of one group and the first of the next.
      - Shift-edge spread script on the routed clock arrivals.
-     - open
+     - script yes; routed run open
    * - 11
      - Output hold with a 0 ns minimum delay and 10 pF misses by 0.41 ns at the fast corner.
      - minor
@@ -95,46 +96,46 @@ covers it. The last column states whether that test exists in the project now.
      - minor
      - pix_ready also waits for the core's release through a synchronizer.
      - Bench run ``reset_stopped``.
-     - planned
+     - yes
    * - 13
      - A front end that stops pix_clk right after its last word leaves the last block inside the chip.
      - minor
      - The interface specification states the trailing pix_clk edges.
      - Bench run ``trailing``.
-     - planned
+     - yes
    * - 14
      - The interleave of color and mask packets changes with out_ready.
      - minor
      - The interleave is free, each packet type keeps its order, and the page end packet comes last.
      - Bench runs ``workload`` and ``backpressure``.
-     - planned
+     - yes
    * - 15
      - A LINE_WIDTH or STRIP_COUNT word sent before the next PAGE_START is held while its page stays open, so the FIFO fills and the port hangs.
      - serious
      - Such a word closes an open page when it reaches the FIFO head, then waits for the end packet.
      - Case ``short_tall`` (page B is closed by its successor's LINE_WIDTH).
-     - planned
+     - yes
    * - 16
      - A page closed inside a strip leaves the strip's coding, its count and the block position undefined.
      - serious
      - The incomplete block is discarded, the strip is completed with flat white filler blocks, coded and counted, and the block position is cleared.
      - Case ``short_tall`` (page A is closed after 20 blocks and 30 pixels of a strip).
-     - planned
+     - yes
    * - 17
      - The plan's DDR capture pairs the upper half of one pixel with the lower half of the next for an edge-aligned front end.
      - serious
      - The lower half is taken on the falling edge, the upper half with valid and tag on the next rising edge.
      - Every bench run (the front end launches per the interface waveform); sign-off port timing on both edges.
-     - planned
+     - yes
    * - 18
      - Output hold is checked only with equal loads; 10 pF on out_clk and 2 pF on out_data delays the clock past the data.
      - minor
      - Output delays hold for any load from 0 to 10 pF per pin; the data delay is sized from the unequal-load case.
      - Own timing run with 10 pF on out_clk and no load on out_data and out_valid at the fast corner.
-     - open
+     - yes; misses (pending)
    * - 19
      - The host cannot read the status bits or the dropped-pixel count.
      - serious
      - A STATUS_READ word returns a status packet with the status, the enables and the dropped count.
      - Bench runs ``config`` and ``short_tall``.
-     - planned
+     - yes
