@@ -58,3 +58,21 @@ stage did not produce the figure.
      - --
      - --
      - 703,842
+   * - 004
+     - first pass to GDS
+     - clock tree
+     - +0.054
+     - 0.000
+     - -0.595
+     - --
+     - --
+     - 759,446
+   * - 004
+     - first pass to GDS
+     - routing
+     - -0.629 (global route)
+     - --
+     - -0.646 (slow)
+     - 0
+     - 0
+     - 763,490
