@@ -198,6 +198,24 @@ test-checks: $(FLOW)/synth.v
 	tests/scripts/idle_power_bad_input.sh $(FLOW)/synth.v
 
 # ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+# Every stage to GDS, the sign-off command on both workloads, and the own
+# checks of what the command does not measure. Hours; not run in CI.
+.PHONY: signoff own-checks
+
+signoff: gds own-checks
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/cottonwood
+	signoff run signoff/cottonwood-shift.toml --only power,ir --out $(SIGNOFF_OUT)/cottonwood-shift
+
+own-checks: $(FLOW)/final.odb $(FLOW)/scan_chains.txt
+	scripts/scan_shift_sim --database $(FLOW)/final.odb --chains $(FLOW)/scan_chains.txt
+	scripts/xcheck --rtl rtl --netlist $(FLOW)/synth.v --out build/dft/xcheck_netlist
+	scripts/shift_edge_spread --design $(FLOW)/final.odb --chains $(FLOW)/scan_chains.txt
+	scripts/output_hold_loads --design $(FLOW)/final.odb
+	scripts/idle_power --design $(FLOW)/final.odb
+
+# ----------------------------------------------------------------------------
 # Later stages
 # ----------------------------------------------------------------------------
 # Stages after placement keep their rules in flow/*.mk
