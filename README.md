@@ -12,11 +12,12 @@ template, and sends colors and coded mask bytes to the host as one packet
 stream. It is built in IHP SG13G2 at 120 MHz, with eight SRAM macros and a ring
 of 52 pads, and is signed off flat as the single level `cottonwood`.
 
-<img src="runs/images/002_place.png" width="320" alt="placed chip">
+<img src="runs/images/004_routed.png" width="320" alt="routed chip">
 
-The chip is **not signed off**. The RTL, its testbench and the flow through
-placement are complete; clock tree, routing, GDS and the full sign-off run are
-open (see Status).
+The chip is **not signed off**. The RTL, its testbench and the whole flow to a
+routed, sealed and filled GDS exist and have run once (run 004); the sign-off
+command's first full run on that GDS and the misses it lists are the open work
+(see Status and `signoff/pending`).
 
 ## Targets and results
 
@@ -25,18 +26,18 @@ Each result names the run that gave it; run records are in `runs/`.
 
 | Target | Required | Result | Run |
 |---|---|---|---|
-| Sustained input rate | 50 Mpixel/s | 50.000 Mpixel/s | bench `workload`, sign-off bench check |
-| Size | about 31,000 instances | 28,093 synthesized (four lanes) | runs/001 |
-| Core clock, setup at slow corner | 8.333 ns | +0.010 ns WNS, placed, ideal clocks | runs/002 |
-| Hold at fast corner | met | not measured yet | -- |
-| Pixel input, output and ready budgets | requirement 12 | constraints pass early sign-off; slack not measured | -- |
-| Square die, 13 pads a side | from 54% utilization | 2,459 um die, 53.87% at floorplan | runs/002 |
-| Seal ring and fill | present | not built yet | -- |
-| Signals on Metal1 to Metal5 | yes | flow settings and floorplan check | CI |
-| Setup and hold in shift | met | not measured yet | -- |
-| Shift edges in any 2 ns window | at most 30% | not measured on a routed design | -- |
-| Idle standard-cell power | at most 15% of full load | not measured yet | -- |
-| Static IR drop per rail | at most 1.6% at the workload's power | not measured yet | -- |
+| Sustained input rate | 50 Mpixel/s | 50.000 Mpixel/s | sign-off bench check, `workload` run |
+| Size | about 31,000 instances | 28,264 synthesized (four lanes) | runs/003 |
+| Core clock, setup at slow corner | 8.333 ns | +0.713 ns placed; +0.054 ns after the tree; -0.629 ns at global route | runs/003, runs/004 |
+| Hold at fast and slow corners | met | -0.221 ns fast, -0.595 ns slow after the tree | runs/004 |
+| Setup and hold in shift and capture | met | misses after the tree (shift hold -24.7 ns, capture hold -4.2 ns) | runs/004 |
+| Output hold, 0 to 10 pF on each pin | met | +0.303 ns fast with 10 pF on out_clk only | `scripts/output_hold_loads`, routed database, wires estimated |
+| Square die, 13 pads a side | from 54% utilization | 2,479 um die, 53.9% at floorplan, 59.0% final | runs/004 |
+| Seal ring and fill | present | in the GDS | runs/004 |
+| Signals on Metal1 to Metal5 | yes | routed on Metal2 to Metal5 | runs/004 |
+| Shift edges in any 2 ns window | at most 30% | 25.0% | `scripts/shift_edge_spread`, routed database, wires estimated |
+| Idle standard-cell power | at most 15% of full load | 20.4% (placed netlist) | `scripts/idle_power`, pending |
+| Static IR drop per rail | at most 1.6% at the workload's power | first sign-off run | -- |
 
 ## Status
 
@@ -48,22 +49,28 @@ Closed:
   (`tests/cases/`).
 - The whole RTL, hand-written for 8.333 ns (`rtl/`), and the self-checking
   testbench (`tb/`): all twelve runs pass under the sign-off command's bench
-  check, with 99.8% line and 98.3% branch coverage.
-- Flow through placement on the designed floorplan, with placed timing met.
+  check, with 99.4% line and 99.0% branch coverage, and the benches catch 28 of
+  30 and 19 of 20 mutants.
+- Flow to GDS: synthesis, pad ring, macros, power grid, placement, scan
+  stitching into four balanced shift groups, clock tree, routing, fill, seal
+  ring and stream-out.
 
 Open:
 
-- The mutant check catches 24 of 30 mutants of its general draw, below the 26
-  needed; the survivors are listed in `signoff/pending`.
-- Scan chain stitching into four balanced shift groups, clock tree, routing,
-  GDS and the full sign-off run in the three modes.
+- The sign-off command's full run on the routed GDS (timing in every mode at
+  every corner, power, IR drop, DRC and LVS), and the test-mode hold misses
+  that the clock tree stage reports.
+- Idle power above its 15% limit (pending, with its figure).
+- The hand-off views (LEF, Liberty, SPEF) are not written by the flow yet.
 
 ## Building and testing
 
 The test command is `.ci/run`, which installs what it needs and runs `make ci`:
 the model tests, the MQ coder's unit test, the sign-off command's checks of the
-design, bench, coverage and mutants, the flow through placement, the early
-sign-off of the placed database and the floorplan check.
+design, bench, coverage and mutants, the flow through placement and scan
+stitching with the floorplan check, the proof that every scan enable is 1 in
+shift, early sign-off of the stitched database, and the four-state reset check,
+each own check also on its bad input.
 
 | Target | What it does |
 |---|---|
@@ -71,11 +78,29 @@ sign-off of the placed database and the floorplan check.
 | `make floorplan macros pdn place` | the physical stages, one database each |
 | `make place-timing` | placed slow-corner timing report |
 | `make check-floorplan` | holds the placed design to the floorplan targets |
+| `make scan cts route finish gds` | scan stitching and the back end |
 | `make ci` | everything CI runs |
+| `make -k signoff` | every stage to GDS, the sign-off command on both workloads and the own checks (hours) |
 
 `build/` is best made a link to a folder with room (for example under
 `/var/cache`); every result is rebuilt from the committed files. Thread counts
 are pinned (`THREADS`, default 4) so that runs repeat exactly.
+
+## Own checks
+
+The sign-off command does not measure some targets of the requirements, so
+short scripts of the project stand in for them. Each is seen to fail on a bad
+input (`tests/scripts/`, `tests/flow/`).
+
+| Script | Checks |
+|---|---|
+| `scripts/check_floorplan.py` | utilization, halos, pad sides and order, macro orientation, layers, scan flops |
+| `scripts/check_shift_enable.tcl` | every scan flop's SE is 1 under the shift case analysis (the proof behind the shift hold cut) |
+| `scripts/scan_shift_sim` | load, capture and unload through every chain, delay lines at both corners |
+| `scripts/xcheck` | four-state Icarus run: no control output unknown after reset |
+| `scripts/shift_edge_spread` | share of scan flops clocked in any 2 ns window in shift, fast corner |
+| `scripts/output_hold_loads` | output timing with 10 pF on out_clk and none on the data, and the reverse |
+| `scripts/idle_power` | idle against full-load standard-cell power |
 
 ## Tools
 
