@@ -76,3 +76,12 @@ stage did not produce the figure.
      - 0
      - 0
      - 763,490
+   * - 005
+     - first full sign-off run on run 004
+     - sign-off
+     - -0.201
+     - --
+     - -0.913 (slow)
+     - 0
+     - 0 (router)
+     - 763,490

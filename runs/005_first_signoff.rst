@@ -1,0 +1,76 @@
+.. ============================================================================
+.. 005_first_signoff.rst  Run record: first full sign-off run
+.. ============================================================================
+
+=====================================
+Run 005: first full sign-off run
+=====================================
+
+The sign-off command ran in full (``signoff run signoff/cottonwood.toml``) on
+the routed, filled and sealed database of run 004, from a clean checkout of the
+same commit. The project's own checks ran on the same database.
+
+1. Checks
+=========
+
+The checks that had finished when this record was written:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  placement    3 of 3 items passed, 40 s
+   PASS  structure    7 of 7 items passed, 42 s
+   PASS  antenna      1 of 1 items passed, 99 s
+   PASS  bench        16 of 16 items passed, 117 s
+   FAIL  grid         7 of 11 items passed, 139 s
+   PASS  parasitics   3 of 3 items passed, 165 s
+   FAIL  electrical   10 of 28 items passed, 168 s
+   PASS  corners      15 of 15 items passed, 179 s
+   FAIL  slack        43 of 57 items passed, 180 s
+   PASS  crossings    11 of 11 items passed, 181 s
+   PASS  coverage     3 of 3 items passed, 210 s
+   PASS  equiv        6 of 6 items passed, 213 s
+   PASS  exceptions   3 of 3 items passed, 452 s
+   FAIL  clocks       8 of 21 items passed, 454 s
+   PASS  constrained  26 of 26 items passed, 455 s
+   PASS  sdc          30 of 30 items passed, 456 s
+   PASS  routing      6 of 6 items passed, 955 s
+   PASS  macros       23 of 23 items passed, 963 s
+
+The remaining checks (gate-level simulation, RTL against netlist, power, IR
+drop, DRC, LVS, goals, faults, record) were still running. Their results are
+not claimed here.
+
+2. Misses and their causes
+==========================
+
+Every miss stands in ``signoff/pending`` with its figure.
+
+- grid: the core and pad supplies are fed only through the pads, and the
+  configuration names no feed point, so the check finds no source. The pads'
+  strap ends need listing as ``power.sources``.
+- slack and clocks: the pixel capture flops sit 2.4 ns late on the pixel clock
+  tree (port skew against 0.6 ns), so hold at ``pix_data`` misses by 0.91 ns.
+  The plan's short local branch was not built. In shift, chain 7 starts with the
+  falling-edge capture flops right after its lockup latch, and the latch's
+  transparent phase overlaps their capture: hold misses by 26 ns. Capture mode
+  misses reset removal on the pixel flops and hold between groups.
+- electrical: a few fanout buffers and the state SRAM's bit-mask pins exceed
+  the slew and capacitance limits.
+
+3. Own checks on the same database
+==================================
+
+.. table:: Own checks (wires estimated from placement)
+
+   ======================== ================================================ ======
+   Check                    Figure                                           Result
+   ======================== ================================================ ======
+   output hold, 10 pF clock +0.303 ns fast hold, +1.285 ns slow setup        pass
+   shift-edge spread        25.0% of scan flops in the worst 2 ns window     pass
+   scan shift simulation    chains 2, 5, 6, 7 fail the shift-through (fast)  fail
+   ======================== ================================================ ======

@@ -28,16 +28,16 @@ Each result names the run that gave it; run records are in `runs/`.
 |---|---|---|---|
 | Sustained input rate | 50 Mpixel/s | 50.000 Mpixel/s | sign-off bench check, `workload` run |
 | Size | about 31,000 instances | 28,264 synthesized (four lanes) | runs/003 |
-| Core clock, setup at slow corner | 8.333 ns | +0.713 ns placed; +0.054 ns after the tree; -0.629 ns at global route | runs/003, runs/004 |
-| Hold at fast and slow corners | met | -0.221 ns fast, -0.595 ns slow after the tree | runs/004 |
-| Setup and hold in shift and capture | met | misses after the tree (shift hold -24.7 ns, capture hold -4.2 ns) | runs/004 |
+| Core clock, setup at slow corner | 8.333 ns | -0.201 ns at sign-off (3 endpoints); +0.713 ns placed | runs/005, runs/003 |
+| Hold at fast and slow corners | met | -0.913 ns slow, -0.307 ns fast at sign-off (pixel capture) | runs/005 |
+| Setup and hold in shift and capture | met | shift hold -25.96 ns, capture hold -5.42 ns at sign-off | runs/005 |
 | Output hold, 0 to 10 pF on each pin | met | +0.303 ns fast with 10 pF on out_clk only | `scripts/output_hold_loads`, routed database, wires estimated |
 | Square die, 13 pads a side | from 54% utilization | 2,479 um die, 53.9% at floorplan, 59.0% final | runs/004 |
 | Seal ring and fill | present | in the GDS | runs/004 |
 | Signals on Metal1 to Metal5 | yes | routed on Metal2 to Metal5 | runs/004 |
 | Shift edges in any 2 ns window | at most 30% | 25.0% | `scripts/shift_edge_spread`, routed database, wires estimated |
 | Idle standard-cell power | at most 15% of full load | 20.4% (placed netlist) | `scripts/idle_power`, pending |
-| Static IR drop per rail | at most 1.6% at the workload's power | first sign-off run | -- |
+| Static IR drop per rail | at most 1.6% at the workload's power | not yet reported | -- |
 
 ## Status
 
