@@ -51,8 +51,10 @@ not claimed here.
 Every miss stands in ``signoff/pending`` with its figure.
 
 - grid: the core and pad supplies are fed only through the pads, and the
-  configuration names no feed point, so the check finds no source. The pads'
-  strap ends need listing as ``power.sources``.
+  configuration named no feed point, so the check found no source. The pads'
+  strap ends (core supplies) and pad pins (pad ring supplies) are now listed as
+  ``power.sources``; ``signoff run --only grid`` then passed 11 of 11 items on
+  the same database.
 - slack and clocks: the pixel capture flops sit 2.4 ns late on the pixel clock
   tree (port skew against 0.6 ns), so hold at ``pix_data`` misses by 0.91 ns.
   The plan's short local branch was not built. In shift, chain 7 starts with the

@@ -124,3 +124,37 @@ reason = "the flow replaces every flip-flop by a scan flop and stitches the chai
 workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
+
+# The core supplies are fed only through the five vdd and five vss pads: one
+# point a pad, on its strap where it leaves the pad cell (um, from the die origin)
+sources.VDD = [
+    ["TopMetal2", 311.25,  815.0 ],
+    ["TopMetal2", 1522.0,  2168.59],
+    ["TopMetal2", 2167.61, 532.0 ],
+    ["TopMetal2", 674.0,   310.75],
+    ["TopMetal2", 1664.0,  310.75],
+]
+sources.VSS = [
+    ["TopMetal2", 328.0,   526.0 ],
+    ["TopMetal1", 1822.0,  2151.84],
+    ["TopMetal2", 2150.86, 391.0 ],
+    ["TopMetal1", 815.0,   327.5 ],
+    ["TopMetal1", 1822.0,  327.5 ],
+]
+
+# The pad ring's own supplies join by abutment inside the pad cells; each is
+# fed at its five supply pads' pins
+sources.IOVDD = [
+    ["TopMetal2", 2088.0, 2337.5],
+    ["TopMetal2", 2088.0, 141.5 ],
+    ["TopMetal2", 532.0,  141.5 ],
+    ["TopMetal2", 141.5,  391.0 ],
+    ["TopMetal2", 141.5,  957.0 ],
+]
+sources.IOVSS = [
+    ["TopMetal2", 1664.0, 2337.5],
+    ["TopMetal2", 1947.0, 2337.5],
+    ["TopMetal2", 1947.0, 141.5 ],
+    ["TopMetal2", 391.0,  141.5 ],
+    ["TopMetal2", 141.5,  674.0 ],
+]
