@@ -41,9 +41,22 @@ The checks that had finished when this record was written:
    PASS  routing      6 of 6 items passed, 955 s
    PASS  macros       23 of 23 items passed, 963 s
 
-The remaining checks (gate-level simulation, RTL against netlist, power, IR
-drop, DRC, LVS, goals, faults, record) were still running. Their results are
-not claimed here.
+Later in the same run:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1214 s
+   PASS  gatesim      24 of 24 items passed, 1261 s
+   FAIL  rtl          4 of 6 items passed, 1370 s
+   PASS  power        4 of 4 items passed, 1380 s
+   ERROR ir           0 of 2 items passed, 1381 s
+   PASS  lvs          26 of 26 items passed, 1967 s
+
+The IR error was the missing feed points (below). With them, ``signoff run
+--only grid,power,ir`` on the same database gave the workload's power as
+70.37 mW (24.83 mW of it in the clock network) and a static drop of 0.749%
+(8.99 mV), against the 1.6% limit. DRC was still running when this record was
+written and is not claimed here.
 
 2. Misses and their causes
 ==========================
@@ -63,6 +76,13 @@ Every miss stands in ``signoff/pending`` with its figure.
   misses reset removal on the pixel flops and hold between groups.
 - electrical: a few fanout buffers and the state SRAM's bit-mask pins exceed
   the slew and capacitance limits.
+- rtl: the final netlist differs from the committed RTL in 200 registers and
+  122 macro inputs. Resynthesizing the commit gave 18 clock gate cells against
+  the layout's 19: the layout was synthesized from a working tree that already
+  held uncommitted RTL edits for idle power. The equivalence of the final
+  netlist with its own synthesized netlist passed, and so did the gate-level
+  simulation of the bench on the final netlist. The next pass must start from a
+  clean checkout of the commit.
 
 3. Own checks on the same database
 ==================================

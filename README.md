@@ -37,7 +37,7 @@ Each result names the run that gave it; run records are in `runs/`.
 | Signals on Metal1 to Metal5 | yes | routed on Metal2 to Metal5 | runs/004 |
 | Shift edges in any 2 ns window | at most 30% | 25.0% | `scripts/shift_edge_spread`, routed database, wires estimated |
 | Idle standard-cell power | at most 15% of full load | 20.4% (placed netlist) | `scripts/idle_power`, pending |
-| Static IR drop per rail | at most 1.6% at the workload's power | not yet reported | -- |
+| Static IR drop per rail | at most 1.6% at the workload's power | 0.749% at 70.37 mW (halftone workload) | runs/005 |
 
 ## Status
 
