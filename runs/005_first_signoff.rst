@@ -55,8 +55,22 @@ Later in the same run:
 The IR error was the missing feed points (below). With them, ``signoff run
 --only grid,power,ir`` on the same database gave the workload's power as
 70.37 mW (24.83 mW of it in the clock network) and a static drop of 0.749%
-(8.99 mV), against the 1.6% limit. DRC was still running when this record was
-written and is not claimed here.
+(8.99 mV), against the 1.6% limit. The run ended after 5,430 s:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 16 items passed, 5430 s
+   PASS  goals        1 of 1 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL cottonwood (not signed off): 22 passed; failed: rtl, grid,
+   ir, drc, slack, clocks, electrical, record
+
+DRC (the kit's main and extra rules) found fill below the density minimums
+(Activ 35% and GatPoly 15% global, Metal2 to Metal4 in six of the 800 um
+windows), fill too close to Activ and GatPoly (158 markers), and the bond pads'
+exit metal shorter than the recommended 7 um (52 markers a layer). The tiled
+fill of the stream-out stage is too sparse, and the bond pads need their exit
+metal drawn.
 
 2. Misses and their causes
 ==========================
