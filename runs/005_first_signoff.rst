@@ -90,13 +90,18 @@ Every miss stands in ``signoff/pending`` with its figure.
   misses reset removal on the pixel flops and hold between groups.
 - electrical: a few fanout buffers and the state SRAM's bit-mask pins exceed
   the slew and capacitance limits.
-- rtl: the final netlist differs from the committed RTL in 200 registers and
-  122 macro inputs. Resynthesizing the commit gave 18 clock gate cells against
-  the layout's 19: the layout was synthesized from a working tree that already
-  held uncommitted RTL edits for idle power. The equivalence of the final
-  netlist with its own synthesized netlist passed, and so did the gate-level
-  simulation of the bench on the final netlist. The next pass must start from a
-  clean checkout of the commit.
+- rtl: the final netlist differs from the RTL in 200 registers and 122 SRAM
+  bit-mask inputs, and 151 registers of the RTL have no partner in the netlist.
+  A clean rebuild from the commit (run 006, below) fails the check the same way,
+  so the miss does not come from the working tree. The equivalence of the final
+  netlist with its synthesized netlist passed, and so did the bench on the final
+  netlist; the cause is not found yet.
+
+The clean rebuild (run 006) ran ``make gds`` in a fresh checkout of commit
+e11ae43. Its clock tree and routing reports equal those of run 004 to the last
+digit (route: no overflow, no router marker, no antenna violation, setup -0.629
+ns and hold -0.646 ns at global route), and ``signoff run --only rtl`` on it
+gave the same 200 registers.
 
 3. Own checks on the same database
 ==================================
