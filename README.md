@@ -15,9 +15,9 @@ of 52 pads, and is signed off flat as the single level `cottonwood`.
 <img src="runs/images/004_routed.png" width="320" alt="routed chip">
 
 The chip is **not signed off**. The RTL, its testbench and the whole flow to a
-routed, sealed and filled GDS exist and have run once (run 004); the sign-off
-command's first full run on that GDS and the misses it lists are the open work
-(see Status and `signoff/pending`).
+routed, sealed and filled GDS exist and have run (runs 004 and 006); the
+sign-off command's first full run on that GDS gave SIGNOFF FAIL, and the misses
+it lists are the open work (see Status and `signoff/pending`).
 
 ## Targets and results
 
@@ -57,9 +57,13 @@ Closed:
 
 Open:
 
-- The sign-off command's full run on the routed GDS (timing in every mode at
-  every corner, power, IR drop, DRC and LVS), and the test-mode hold misses
-  that the clock tree stage reports.
+- The first full sign-off run (runs/005) ends SIGNOFF FAIL with 22 checks
+  passing, LVS, gate-level simulation, power and IR drop among them. Its misses
+  (RTL against netlist, DRC fill and pad exit metal, hold at the pixel capture
+  and in the test modes, clock port skew, electrical limits) stand in
+  `signoff/pending` with their figures.
+- The scan shift simulation fails on four of the eight chains of the routed
+  database.
 - Idle power above its 15% limit (pending, with its figure).
 - The hand-off views (LEF, Liberty, SPEF) are not written by the flow yet.
 
