@@ -4,6 +4,8 @@
 
 module config_registers (
   input  logic        clk,
+  input  logic        clk_segment,   // segmenter's gated clock
+  input  logic        clk_packet,    // packetizer's gated clock
   input  logic        rst_n,
 
   // Input FIFO head
@@ -124,6 +126,11 @@ module config_registers (
   logic [24:0] head_word;
   word_kind_t  head_kind;
 
+  // The two kind bits that steer wide data muxes are selected again with the
+  // word, so that their fanout stays off the action logic
+  logic        data_page_start;
+  logic        data_status_read;
+
   // Copy of read_pick for the kind and valid select, which starts the
   // action logic, so that the word select does not load it. It is held
   // inverted because synthesis merges identical registers.
@@ -132,13 +139,17 @@ module config_registers (
   assign fifo_take = fifo_valid & fifo_ready;
 
   always_comb begin
-    head_valid = 1'b0;
-    head_word  = '0;
-    head_kind  = '0;
+    head_valid       = 1'b0;
+    head_word        = '0;
+    head_kind        = '0;
+    data_page_start  = 1'b0;
+    data_status_read = 1'b0;
     for (int entry = 0; entry < 3; entry++) begin
-      head_valid = head_valid | (entry_valid[entry] & ~read_pick_inverted[entry]);
-      head_word  = head_word | ({25{read_pick[entry]}} & entry_word[entry]);
-      head_kind  = head_kind | ({$bits(word_kind_t){~read_pick_inverted[entry]}} & entry_kind[entry]);
+      head_valid       = head_valid | (entry_valid[entry] & ~read_pick_inverted[entry]);
+      head_word        = head_word | ({25{read_pick[entry]}} & entry_word[entry]);
+      head_kind        = head_kind | ({$bits(word_kind_t){~read_pick_inverted[entry]}} & entry_kind[entry]);
+      data_page_start  = data_page_start | (read_pick[entry] & entry_kind[entry].page_start);
+      data_status_read = data_status_read | (read_pick[entry] & entry_kind[entry].status_read);
     end
   end
 
@@ -274,31 +285,40 @@ module config_registers (
     if (!rst_n) begin
       page_open       <= 1'b0;
       page_unfinished <= 1'b0;
-      strip_pixels    <= 16'd0;
-      pixels_left     <= 16'd0;
-      strips_left     <= 12'd0;
     end else begin
       if (open_now) begin
         page_open       <= 1'b1;
         page_unfinished <= 1'b1;
-        strip_pixels    <= {line_width, 3'd0};
-        pixels_left     <= {line_width, 3'd0};
-        strips_left     <= strip_count;
       end else if (close_now) begin
         page_open <= 1'b0;
-      end else if (take_pixel) begin
-        if (pixels_left == 16'd1) begin
-          pixels_left <= strip_pixels;
-          strips_left <= strips_left - 12'd1;
-          if (strips_left == 12'd1) begin
-            page_open <= 1'b0;
-          end
-        end else begin
-          pixels_left <= pixels_left - 16'd1;
-        end
+      end else if (take_pixel && page_last_pixel) begin
+        page_open <= 1'b0;
       end
       if (page_end_written) begin
         page_unfinished <= 1'b0;
+      end
+    end
+  end
+
+  // The page counters and the segmenter and control packet registers run on
+  // the gated clocks of their consumers. They change only after awake or
+  // while an open page holds the clock request, so no change is lost while
+  // the gates are closed.
+  always_ff @(posedge clk_segment or negedge rst_n) begin
+    if (!rst_n) begin
+      strip_pixels <= 16'd0;
+      pixels_left  <= 16'd0;
+      strips_left  <= 12'd0;
+    end else if (open_now) begin
+      strip_pixels <= {line_width, 3'd0};
+      pixels_left  <= {line_width, 3'd0};
+      strips_left  <= strip_count;
+    end else if (take_pixel) begin
+      if (pixels_left == 16'd1) begin
+        pixels_left <= strip_pixels;
+        strips_left <= strips_left - 12'd1;
+      end else begin
+        pixels_left <= pixels_left - 16'd1;
       end
     end
   end
@@ -309,7 +329,7 @@ module config_registers (
   // Kind, data and payload are selected by the decoded head word, not by the
   // late actions: they only matter with the valid bit, and each action comes
   // from one kind of word.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_segment or negedge rst_n) begin
     if (!rst_n) begin
       segment_valid     <= 1'b0;
       segment_kind      <= KIND_PIXEL;
@@ -321,9 +341,9 @@ module config_registers (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_segment) begin
     if (segment_free) begin
-      segment_data      <= is_page_start ? {14'd0, line_width[12:3]} : head_word[23:0];
+      segment_data      <= data_page_start ? {14'd0, line_width[12:3]} : head_word[23:0];
       segment_threshold <= flat_threshold;
     end
   end
@@ -331,15 +351,15 @@ module config_registers (
   // --------------------------------------------------------------------------
   // Control packet register
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_packet or negedge rst_n) begin
     if (!rst_n) begin
       control_valid   <= 1'b0;
       control_status  <= 1'b0;
       control_payload <= 32'd0;
     end else if (control_free) begin
       control_valid   <= open_now | status_now;
-      control_status  <= is_status_read;
-      control_payload <= is_status_read ? {status, irq_enable, dropped_upper, dropped_low} : {7'd0, line_width, strip_count};
+      control_status  <= data_status_read;
+      control_payload <= data_status_read ? {status, irq_enable, dropped_upper, dropped_low} : {7'd0, line_width, strip_count};
     end
   end
 

@@ -208,6 +208,8 @@ module cottonwood_core #(
 
   config_registers u_config_registers (
     .clk               (clk_group[GROUP_INPUT]),
+    .clk_segment       (clk_gated[GATE_SEGMENTER]),
+    .clk_packet        (clk_gated[GATE_CODER]),
     .rst_n             (core_rst_n),
     .fifo_valid        (input_read_valid),
     .fifo_word         (input_read_word),

@@ -36,6 +36,8 @@ module output_fifo (
   logic [BUFFER_DEPTH-1:0]       load_slot;
   logic [BUFFER_DEPTH-1:0][15:0] buffer_word;
   logic [BUFFER_DEPTH-1:0][15:0] kept_word;
+  logic                          data_enable;
+  logic                          clk_data;
 
   // clk_half is divided from clk and each of its rising edges is a rising
   // edge of clk, so both pointers are plain registers and each side reads
@@ -106,8 +108,20 @@ module output_fifo (
     end
   end
 
+  // The read data and buffer words change only after a read or while the
+  // buffer holds a word, so their clock stops when the output is drained.
+  // Entries fill from entry 0, so buffer_valid[0] covers the whole buffer.
+  assign data_enable = read_pending | read_data_valid | buffer_valid[0];
+
+  clock_gate u_data_clock_gate (
+    .clk         (clk_half),
+    .enable      (data_enable),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_data)
+  );
+
   // Capture at the macro pins
-  always_ff @(posedge clk_half) begin
+  always_ff @(posedge clk_data) begin
     read_data <= ram_rdata;
   end
 
@@ -130,7 +144,7 @@ module output_fifo (
     end
   end
 
-  always_ff @(posedge clk_half) begin
+  always_ff @(posedge clk_data) begin
     for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
       buffer_word[entry] <= load_slot[entry] ? read_data : kept_word[entry];
     end

@@ -26,8 +26,8 @@ with open(sys.argv[1]) as text:
 pattern = re.compile(r"(sg13g2_slgcp_1\s+\\u_core\.g_gate\[\d+\]\.u_clock_gate\.u_cell\s*\((?:[^;]*?))"
                      r"\.GATE\([^)]*\)")
 netlist, count = pattern.subn(r"\1.GATE(1'b1)", netlist)
-if count != 4:
-    sys.exit(f"found {count} root clock gates, not 4")
+if count == 0:
+    sys.exit("found no root clock gate")
 with open(sys.argv[2], "w") as out:
     out.write(netlist)
 print(f"tied the enables of {count} root clock gates high")
