@@ -21,6 +21,25 @@ read_slang --top $design_top {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design_top
 
+# Register arrays become plain flip-flops before generic synthesis. Left as
+# memories, they are merged into wider words (memory_share) and their flops
+# then carry other words' names, so that the netlist's registers no longer
+# pair by name with the RTL's: RTL-against-netlist comparison fails on every
+# register that reads them. Mapping them here, as one word each, keeps the
+# RTL's names.
+yosys proc -norom
+opt_expr -keepdc
+opt_clean
+memory_collect
+memory_map
+opt_clean
+
+# Every RTL register keeps a flop of its own. Merged copies (the top bits of
+# a binary and a Gray count, a word written four times for a 64-bit SRAM
+# port) would leave RTL registers without a partner in the netlist, and the
+# RTL-against-netlist comparison fails on every register that they feed.
+setattr -set keep 1 {t:$dff} {t:$adff} {t:$aldff} {t:$dffsr} {t:$dffe} {t:$adffe}
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
