@@ -202,17 +202,32 @@ test-checks: $(FLOW)/synth.v
 # ----------------------------------------------------------------------------
 # Every stage to GDS, the sign-off command on both workloads, and the own
 # checks of what the command does not measure. Hours; not run in CI.
-.PHONY: signoff own-checks
+.PHONY: signoff own-checks own-scan-shift own-xcheck own-edge-spread own-output-hold own-idle-power
 
-signoff: gds own-checks
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/cottonwood
-	signoff run signoff/cottonwood-shift.toml --only power,ir --out $(SIGNOFF_OUT)/cottonwood-shift
+# A failing check does not stop the others: each runs, and the target fails
+# at the end if any of them did
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/cottonwood || status=1; \
+	signoff run signoff/cottonwood-shift.toml --only power,ir --out $(SIGNOFF_OUT)/cottonwood-shift || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
 
-own-checks: $(FLOW)/final.odb $(FLOW)/scan_chains.txt
+own-checks: own-scan-shift own-xcheck own-edge-spread own-output-hold own-idle-power
+
+own-scan-shift: $(FLOW)/final.odb $(FLOW)/scan_chains.txt
 	scripts/scan_shift_sim --database $(FLOW)/final.odb --chains $(FLOW)/scan_chains.txt
+
+own-xcheck: $(FLOW)/synth.v
 	scripts/xcheck --rtl rtl --netlist $(FLOW)/synth.v --out build/dft/xcheck_netlist
+
+own-edge-spread: $(FLOW)/final.odb $(FLOW)/scan_chains.txt
 	scripts/shift_edge_spread --design $(FLOW)/final.odb --chains $(FLOW)/scan_chains.txt
+
+own-output-hold: $(FLOW)/final.odb
 	scripts/output_hold_loads --design $(FLOW)/final.odb
+
+own-idle-power: $(FLOW)/final.odb
 	scripts/idle_power --design $(FLOW)/final.odb
 
 # ----------------------------------------------------------------------------

@@ -21,15 +21,14 @@ source [file join $constraints_dir board.sdc]
 # ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
-# No D pin is captured while every scan enable is 1, and paths from one group
-# to a later group's D pins miss hold by up to 16 ns at the slow corner, so
-# hold is not checked at the D pins of scan flops. scripts/check_shift_enable.tcl
-# proves on the netlist that each scan flop's enable is 1 here. Scan paths,
-# lockup latches and clock gate enables stay timed.
+# No D pin is captured while every scan enable is 1, so paths to the D pins
+# of scan flops are not timed in shift. Their hold would miss by up to 16 ns
+# from one group to a later group at the slow corner, and their setup would
+# make functional flops on the pixel and output pins count as port registers
+# of the shift clock. scripts/check_shift_enable.tcl proves on the netlist
+# that each scan flop's enable is 1 here. Scan paths, lockup latches and
+# clock gate enables stay timed.
 set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbp*" *] -filter "lib_pin_name == D"]
 if {[llength $scan_data_pins]} {
-    set_false_path -hold -to $scan_data_pins
+    set_false_path -to $scan_data_pins
 }
-
-# These inputs reach nothing but D pins, which shift does not capture
-set_false_path -from [get_ports {pix_data[8] pix_data[9] pix_data[10] pix_data[11] pix_tag pix_valid out_ready}]

@@ -64,7 +64,7 @@ been run on the design; the runs are recorded in ``runs/``.
    * - 7
      - Shift hold from group 0 to a D pin in group 3 misses by up to 16 ns.
      - serious
-     - Hold is cut to scan flops' D pins in the shift SDC only, with a proof that every scan enable is 1 there.
+     - Paths to scan flops' D pins are cut in the shift SDC only (hold, and setup since run 007), with a proof that every scan enable is 1 there.
      - Sign-off timing in shift; the scan enable proof.
      - proof yes; timing open
    * - 8

@@ -156,20 +156,27 @@ clocked, so a page start word wakes the chip within a few cycles. Each gate's
 enable comes from a register on the ungated clock of the same shift group, so no
 shift path crosses between groups into a gate.
 
-.. table:: Root clock gates
+.. table:: Root clock gates (frozen netlist, run 007)
 
-   ========= ============================================ ====== =====
-   Gate      Flip-flops behind it                         Flops  Group
-   ========= ============================================ ====== =====
-   g_gate[0] segmenter input side, range, colors, lane 0  1,367  3
-   g_gate[1] classifier, lane 3                           1,422  2
-   g_gate[2] coder, packetizer                            808    1
-   g_gate[3] lane 1 of the block buffer                   769    0
-   g_gate[4] mask buffer, context former                  742    1
-   g_gate[5] lane 2 of the block buffer                   769    0
-   ========= ============================================ ====== =====
+   ============================ ============================================ ======
+   Gate                         Flip-flops behind it                         Flops
+   ============================ ============================================ ======
+   g_gate[0]                    segmenter input side, range, colors, lane 0,  1,456
+                                page counters, segmenter command register
+   g_gate[1]                    classifier, lane 3                           1,430
+   g_gate[2]                    coder, packetizer, control packet register   856
+   g_gate[3]                    lane 1 of the block buffer                   769
+   g_gate[4]                    mask buffer, context former                  853
+   g_gate[5]                    lane 2 of the block buffer                   769
+   u_data_clock_gate            output FIFO data registers                   64
+   ============================ ============================================ ======
 
-The counts include each gate's enable register. The block buffer is gated by
+The counts include each gate's enable register. The page counters and the
+segmenter and control packet registers of the configuration decoder run on the
+gated clocks of the units that read them. They change only after the gate has
+opened for a page start or while an open page holds the clock request, so no
+update is lost while a gate is closed. The output FIFO's data registers have a
+local gate of their own that opens only for a write. The block buffer is gated by
 lane, because a lane's registers are placed together. The scan stage gives each
 gate's subtree, with its enable register, to one shift group and fills the
 groups with the ungated flip-flops. SRAM clocks are gated off while
@@ -205,10 +212,12 @@ clock is low. The test protocol holds ``clk`` low for one full period before and
 after every ``scan_en`` edge, and each group's scan enable passes that group's
 own delay taps.
 
-In the shift constraints only, hold is not checked at the D pins of scan flops,
+In the shift constraints only, paths to the D pins of scan flops are not timed,
 because ``scan_en`` holds every scan enable at 1 there. This is proved on the
-netlist: every scan flop's SE pin is 1 under the shift case analysis. Scan paths,
-lockup latches and clock gate enables stay timed.
+netlist: every scan flop's SE pin is 1 under the shift case analysis. Hold at
+those pins would miss by up to 16 ns between groups, and their setup would make
+the functional flops at the pixel and output pins count as port registers of the
+shift clock. Scan paths, lockup latches and clock gate enables stay timed.
 
 6. Pads
 =======
@@ -243,7 +252,27 @@ center, the context former over the line buffer, the coder over the state SRAM,
 the packetizer between the coder and the output FIFO, and the output port against
 the east pads.
 
-The sizes that the first placement gave are in the run records.
+7.1 Outline at RTL freeze
+-------------------------
+
+The RTL is frozen at the commit that records run 007. The outline below is
+what 54% starting utilization gives for the frozen netlist, and the flow now
+uses it as a fixed outline (``frozen_outline`` in ``flow/settings.tcl``). The
+die area is a goal of the sign-off configuration.
+
+.. table:: Outline at RTL freeze (floorplan report, run 007)
+
+   ====================================== =====================
+   Quantity                               Value
+   ====================================== =====================
+   Synthesized cells                      31,565 instances, 6,689 flip-flops
+   Synthesized cell area                  543,616 um2
+   Cell area after scan replacement       640,735 um2
+   SRAM macro area (eight macros)         822,015 um2
+   Core                                   1,766.88 x 1,534.68 um (2,711,595 um2)
+   Starting utilization                   53.94%
+   Die                                    2,487 x 2,487 um (6,185,169 um2)
+   ====================================== =====================
 
 8. Power
 ========

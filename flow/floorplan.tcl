@@ -47,6 +47,13 @@ set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_heigh
 set ring_depth [expr {$seal_ring_width + $bondpad_depth + $pad_depth + $core_pad_gap}]
 set die_size   [expr {ceil(max($core_width, $core_height) + 2 * $ring_depth)}]
 
+# Since RTL freeze the outline is fixed, and the sizing above only shows
+# how far the netlist has moved from it
+set sized_outline [list $core_width $core_height $die_size]
+if {[info exists frozen_outline]} {
+    lassign $frozen_outline core_width core_height die_size
+}
+
 set core_x [expr {round(($die_size - $core_width) / 2 / $site_width) * $site_width}]
 set core_y [expr {round(($die_size - $core_height) / 2 / $row_height) * $row_height}]
 
@@ -117,6 +124,8 @@ puts $report [format "%-28s %12.0f um2" "core area" [expr {$core_width * $core_h
 puts $report [format "%-28s %12.2f %%" "utilization" \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "%-28s %12.2f um" "pad pitch" $pad_pitch]
+puts $report [format "%-28s %12s um" "outline sized at 54%" \
+    [format "%.2f x %.2f, die %.1f" {*}$sized_outline]]
 close $report
 
 write_db  $flow_dir/floorplan.odb

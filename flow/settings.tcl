@@ -63,6 +63,10 @@ set abc_script         {+strash;dch;map,-B,0.9;topo;stime,-c;upsize,-c;dnsize,-c
 # planned 1,740 x 1,510 um core
 set core_utilization   0.54
 set core_aspect        [expr {1510.0 / 1740.0}]
+
+# Outline frozen with the RTL: core width and height and die side (um), as
+# 54% utilization gave them for the frozen netlist
+set frozen_outline     {1766.88 1534.68 2487.0}
 set site               CoreSite
 set site_width         0.48
 set row_height         3.78

@@ -127,3 +127,39 @@ mode     = "shift"
 workload = "test=scan"
 from_ns  = "shift_start_ns"
 to_ns    = "shift_end_ns"
+
+# The core supplies are fed only through the five vdd and five vss pads: one
+# point a pad, on its strap over the pad's pin (um, from the die origin). The
+# points are those that flow/pdn.tcl writes to power_sources.toml for the
+# frozen outline.
+sources.VDD = [
+    ["TopMetal2", 2198.00, 533.00],
+    ["TopMetal2", 1528.00, 2198.00],
+    ["TopMetal2", 1670.00, 289.00],
+    ["TopMetal2", 675.00, 289.00],
+    ["TopMetal2", 289.00, 817.00],
+]
+sources.VSS = [
+    ["TopMetal2", 2178.00, 391.00],
+    ["TopMetal1", 1822.00, 2178.00],
+    ["TopMetal1", 1822.00, 309.00],
+    ["TopMetal1", 817.00, 309.00],
+    ["TopMetal2", 309.00, 526.00],
+]
+
+# The pad ring's own supplies join by abutment inside the pad cells; each is
+# fed at its five supply pads' pins
+sources.IOVDD = [
+    ["TopMetal2", 2096.00, 2345.50],
+    ["TopMetal2", 2096.00, 141.50],
+    ["TopMetal2", 533.00, 141.50],
+    ["TopMetal2", 141.50, 391.00],
+    ["TopMetal2", 141.50, 959.00],
+]
+sources.IOVSS = [
+    ["TopMetal2", 1670.00, 2345.50],
+    ["TopMetal2", 1954.00, 2345.50],
+    ["TopMetal2", 1954.00, 141.50],
+    ["TopMetal2", 391.00, 141.50],
+    ["TopMetal2", 141.50, 675.00],
+]

@@ -55,6 +55,13 @@ sdc  = ["constraints/shift.sdc"]
 name = "capture"
 sdc  = ["constraints/capture.sdc"]
 
+# The scan-in lockup latches sit on the undelayed shift clock at the head of
+# every group's chain, ahead of the group subtrees, so that each group takes
+# its first bit after the latch has closed
+[[timing.offset]]
+name   = ["u_core.u_scan_control.gen_chain*.u_lockup.u_cell"]
+reason = "scan-in lockup latches on the undelayed clock ahead of the staggered group subtrees"
+
 [[timing.macro_pin]]
 name   = ["u_pad_irq/pad", "u_pad_pix_ready/pad", "u_pad_out_clk/pad", "u_pad_out_data_*/pad", "u_pad_out_valid/pad"]
 reason = "the specification's 10 pF board load is beyond the pad's max_capacitance but inside its delay tables"
@@ -126,35 +133,45 @@ from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
 # The core supplies are fed only through the five vdd and five vss pads: one
-# point a pad, on its strap where it leaves the pad cell (um, from the die origin)
+# point a pad, on its strap over the pad's pin (um, from the die origin). The
+# points are those that flow/pdn.tcl writes to power_sources.toml for the
+# frozen outline.
 sources.VDD = [
-    ["TopMetal2", 311.25,  815.0 ],
-    ["TopMetal2", 1522.0,  2168.59],
-    ["TopMetal2", 2167.61, 532.0 ],
-    ["TopMetal2", 674.0,   310.75],
-    ["TopMetal2", 1664.0,  310.75],
+    ["TopMetal2", 2198.00, 533.00],
+    ["TopMetal2", 1528.00, 2198.00],
+    ["TopMetal2", 1670.00, 289.00],
+    ["TopMetal2", 675.00, 289.00],
+    ["TopMetal2", 289.00, 817.00],
 ]
 sources.VSS = [
-    ["TopMetal2", 328.0,   526.0 ],
-    ["TopMetal1", 1822.0,  2151.84],
-    ["TopMetal2", 2150.86, 391.0 ],
-    ["TopMetal1", 815.0,   327.5 ],
-    ["TopMetal1", 1822.0,  327.5 ],
+    ["TopMetal2", 2178.00, 391.00],
+    ["TopMetal1", 1822.00, 2178.00],
+    ["TopMetal1", 1822.00, 309.00],
+    ["TopMetal1", 817.00, 309.00],
+    ["TopMetal2", 309.00, 526.00],
 ]
 
 # The pad ring's own supplies join by abutment inside the pad cells; each is
 # fed at its five supply pads' pins
 sources.IOVDD = [
-    ["TopMetal2", 2088.0, 2337.5],
-    ["TopMetal2", 2088.0, 141.5 ],
-    ["TopMetal2", 532.0,  141.5 ],
-    ["TopMetal2", 141.5,  391.0 ],
-    ["TopMetal2", 141.5,  957.0 ],
+    ["TopMetal2", 2096.00, 2345.50],
+    ["TopMetal2", 2096.00, 141.50],
+    ["TopMetal2", 533.00, 141.50],
+    ["TopMetal2", 141.50, 391.00],
+    ["TopMetal2", 141.50, 959.00],
 ]
 sources.IOVSS = [
-    ["TopMetal2", 1664.0, 2337.5],
-    ["TopMetal2", 1947.0, 2337.5],
-    ["TopMetal2", 1947.0, 141.5 ],
-    ["TopMetal2", 391.0,  141.5 ],
-    ["TopMetal2", 141.5,  674.0 ],
+    ["TopMetal2", 1670.00, 2345.50],
+    ["TopMetal2", 1954.00, 2345.50],
+    ["TopMetal2", 1954.00, 141.50],
+    ["TopMetal2", 391.00, 141.50],
+    ["TopMetal2", 141.50, 675.00],
 ]
+
+# ============================================================================
+# Goals
+# ============================================================================
+# Die outline fixed at RTL freeze: 2,487 um square
+[[goal]]
+figure = "die_area_um2"
+max    = 6185169
