@@ -16,13 +16,16 @@ set cts_root_buffer       sg13g2_buf_8
 # The tree builder skips a net that already holds a buffer of its own list,
 # so the planned branches use a size that the list leaves out
 set branch_buffer         sg13g2_buf_16
+set branch_inverter       sg13g2_inv_16
 set split_buffer          sg13g2_buf_8
 
 # Every SRAM clock pin is placed 1.0 ns (slow corner) ahead of the mean
 # arrival at the registers of its own clock. That covers the 1.05 ns input
 # hold less a launching flop's clock-to-output, adds 1.0 ns to the 5.2 to
 # 6.4 ns read path into the capture flops, and costs the SRAM inputs little,
-# since their setup is negative.
+# since their setup is negative. Where the tree within reach of an SRAM is
+# too shallow for that, the SRAM takes its earliest net, and cts.rpt gives
+# the advance reached.
 set sram_advance          1.0
 set sram_advance_window   0.25
 
@@ -39,13 +42,14 @@ set output_delay_cell     sg13g2_dlygate4sd3_1
 set setup_margin          0.05
 set hold_margin           0.10
 set hold_limit            5.0
+set electrical_margin     10
 
 # Setup repair works on the worst tenth of the failing endpoints in a few
 # passes, so that a design far from closure cannot hold the stage for hours
 set repair_tns_percent    10
 set repair_passes         5
 
-# Hold repair may use the delay cells that synthesis leaves alone
+# Repair may use the delay cells that synthesis leaves alone
 set repair_dont_use [lsearch -all -inline -not -glob $dont_use_cells sg13g2_dlygate*]
 
 # ----------------------------------------------------------------------------
@@ -316,6 +320,7 @@ foreach iterm [$pixel_clock_net getITerms] {
     }
 }
 set branch_loads {}
+set inverter_loads [dict create]
 foreach flop $capture_flops {
     set clock_pin [$flop findITerm CLK]
     set net [$clock_pin getNet]
@@ -330,9 +335,22 @@ foreach flop $capture_flops {
     if {[[$inverter findITerm A] getNet] ne $pixel_clock_net} {
         error "capture flop [$flop getName] is not on the pixel clock [$pixel_clock_net getName]"
     }
-    lappend branch_loads [get_pins [$inverter getName]/A]
+    dict lappend inverter_loads [$inverter getName] [$flop findITerm CLK]
 }
 set branch_loads [lsort -unique $branch_loads]
+
+# The falling-edge half gets its own branch beside the rising one. Left
+# below a leaf of the rising branch, the synthesized inv_1 drove a long wire
+# and put these flops 2.4 ns behind the others (hold at pix_data missed by
+# 0.9 ns). The inverter is sized up and placed among its flops.
+set dbu [$block getDbUnitsPerMicron]
+dict for {name clock_pins} $inverter_loads {
+    set inverter [$block findInst $name]
+    replace_cell $name $branch_inverter
+    lassign [centroid $clock_pins] x y
+    $inverter setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $inverter setPlacementStatus PLACED
+}
 set capture_clock_pins [lmap flop $capture_flops {$flop findITerm CLK}]
 lassign [centroid $capture_clock_pins] branch_x branch_y
 insert_buffer -load_pins $branch_loads \
@@ -759,8 +777,8 @@ foreach entry $sram_gates {
 # ----------------------------------------------------------------------------
 # Forwarded output clock
 # ----------------------------------------------------------------------------
-# Delay cells go between the scan output muxes and the out_data and
-# out_valid pads until their fast-corner hold slack reaches the target
+# Delay cells go in front of the out_data and out_valid pads until their
+# fast-corner hold slack reaches the target
 set output_pads {}
 foreach inst [$block getInsts] {
     if {[string match u_pad_out_data_* [$inst getName]] || [$inst getName] eq "u_pad_out_valid"} {
@@ -823,6 +841,12 @@ for {set round 0} {$round < 3 && $slack < $output_hold_target} {incr round} {
     set count [expr {max(1, int(ceil(($output_hold_target - $slack) / 0.25)))}]
     foreach pad $output_pads {
         set input [$pad findITerm c2p]
+        # On a pin behind a scan output mux the cells go on its functional
+        # input, so that scan-out in shift does not pass them
+        set driver [$block findInst [driver_name [$input getNet]]]
+        if {$driver ne "NULL" && [$driver findITerm A0] ne "NULL"} {
+            set input [$driver findITerm A0]
+        }
         set name [string map {. _ \\ {} [ {} ] {}} [$pad getName]]_hold
         for {set stage 0} {$stage < $count} {incr stage} {
             lappend output_cells [insert_buffer -load_pins [list [sta_pin $input]] \
@@ -851,9 +875,10 @@ foreach mode {func shift capture} {
 }
 set_mode func
 
-note "setup repair"
+note "electrical and setup repair"
 detailed_placement
 estimate_parasitics -placement
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
     -max_passes $repair_passes -skip_last_gasp
 
@@ -862,51 +887,81 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 # ----------------------------------------------------------------------------
 # repair_timing -hold stops with signal 11 on this design after a few dozen
 # moves, with any set of modes and corners. Hold is mended here instead: each
-# endpoint under the margin gets delay cells at its own pin, no more than its
-# setup slack allows, a round per parasitic estimate.
+# endpoint under the margin in any mode gets delay cells at its own pin, no
+# more than its smallest setup slack over the modes allows, a round per
+# parasitic estimate. Capture mode needs its own look, because there the
+# tester clock reaches the pixel and half-rate flops later than their own
+# clocks do in func, while the inputs still change right after the clk pin.
+proc pin_slack {name kind} {
+    set slack [get_property [get_pins $name] $kind]
+    if {![string is double -strict $slack] || $slack > 1e6} {
+        return 1e6
+    }
+    return $slack
+}
+
+set hold_modes {func shift capture}
 set hold_cells {}
 set hold_unmet {}
-for {set round 0} {$round < 5} {incr round} {
-    set ends [find_timing_paths -path_delay min -slack_max $hold_margin \
-        -endpoint_path_count 1 -group_path_count 100000]
-    set pins {}
-    foreach end $ends {
-        set endpoint [get_property $end endpoint]
-        # Ports against the forwarded clock were balanced by hand above
-        if {[get_property $endpoint is_port]} {
-            continue
+for {set round 0} {$round < 6} {incr round} {
+    set need [dict create]
+    foreach mode $hold_modes {
+        set_mode $mode
+        set ends [find_timing_paths -path_delay min -slack_max $hold_margin \
+            -endpoint_path_count 1 -group_path_count 100000]
+        foreach end $ends {
+            set endpoint [get_property $end endpoint]
+            # Ports against the forwarded clock were balanced by hand above
+            if {[get_property $endpoint is_port]} {
+                continue
+            }
+            set name [get_full_name $endpoint]
+            set missing [expr {$hold_margin - [pin_slack $name slack_min]}]
+            if {![dict exists $need $name] || $missing > [dict get $need $name]} {
+                dict set need $name $missing
+            }
         }
-        lappend pins [get_full_name $endpoint]
     }
-    set pins [lsort -unique $pins]
-    note "hold round $round, [llength $pins] endpoints"
+    set spare [dict create]
+    foreach mode $hold_modes {
+        set_mode $mode
+        foreach name [dict keys $need] {
+            set room [expr {[pin_slack $name slack_max] - $setup_margin}]
+            if {![dict exists $spare $name] || $room < [dict get $spare $name]} {
+                dict set spare $name $room
+            }
+        }
+    }
+    set_mode func
+
+    note "hold round $round, [dict size $need] endpoints"
     set hold_unmet {}
     set inserted 0
-    foreach name $pins {
+    foreach name [lsort [dict keys $need]] {
         set pin [get_pins -quiet $name]
         if {![llength $pin]} {
             continue
         }
-        set need  [expr {$hold_margin - [get_property $pin slack_min]}]
-        set spare [expr {[get_property $pin slack_max] - $setup_margin}]
+        set missing [dict get $need $name]
+        set room    [dict get $spare $name]
         # A miss of several nanoseconds is a fault of the design or its
         # constraints, not a hold to pad out
-        if {$need > $hold_limit} {
+        if {$missing > $hold_limit} {
             lappend hold_unmet $name
             continue
         }
         set cells {}
-        while {$need > 0 && [llength $cells] < 6} {
-            if {$need > 0.18 && $spare >= 0.55} {
+        while {$missing > 0 && [llength $cells] < 8} {
+            if {$missing > 0.18 && $room >= 0.55} {
                 set step {sg13g2_dlygate4sd3_1 0.55}
-            } elseif {$spare >= 0.18} {
+            } elseif {$room >= 0.18} {
                 set step {sg13g2_dlygate4sd1_1 0.18}
             } else {
                 break
             }
             lappend cells [lindex $step 0]
-            set need  [expr {$need - [lindex $step 1]}]
-            set spare [expr {$spare - [lindex $step 1]}]
+            set missing [expr {$missing - [lindex $step 1]}]
+            set room    [expr {$room - [lindex $step 1]}]
         }
         if {![llength $cells]} {
             lappend hold_unmet $name
