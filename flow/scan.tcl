@@ -137,6 +137,7 @@ set group_enable(0) [[[lindex $stages(1) 0 1] findITerm A] getNet]
 # A flop behind an odd number of inverters takes the falling edge.
 proc trace_clock {flop} {
     set gate NULL
+    set mux NULL
     set fixed 0
     set falling 0
     set net [[$flop findITerm CLK] getNet]
@@ -150,7 +151,7 @@ proc trace_clock {flop} {
         }
         set cell [$driver getInst]
         if {[dict exists $::group_of_mux $cell]} {
-            return [list [dict get $::group_of_mux $cell] $gate $fixed $falling]
+            return [list [dict get $::group_of_mux $cell] $gate $fixed $falling $mux]
         }
         switch -glob [[$cell getMaster] getName] {
             sg13g2_*lgcp_* {
@@ -159,6 +160,9 @@ proc trace_clock {flop} {
             }
             sg13g2_mux2_* {
                 set fixed 1
+                if {$mux eq "NULL"} {
+                    set mux $cell
+                }
                 lappend ::clock_muxes $cell
                 set net [[$cell findITerm A1] getNet]
             }
@@ -189,7 +193,7 @@ if {$flop_count < $scan_chain_count} {
 }
 
 foreach flop $flops {
-    lassign [trace_clock $flop] group($flop) root_gate($flop) fixed($flop) falling($flop)
+    lassign [trace_clock $flop] group($flop) root_gate($flop) fixed($flop) falling($flop) clock_mux($flop)
     set location($flop) [center $flop]
 }
 
@@ -552,52 +556,116 @@ proc is_first_stage {flop} {
     return [expr {[string match {*.metastable*} $name] || [string match {*.release_stage\[0\]*} $name]}]
 }
 
-# Best of four orders for a chain between its latch and its scan-out mux.
-# Falling-edge flops lead the chain, right behind the lockup latch: after a
-# rising-edge flop one would take that flop's new bit in the same cycle.
-proc chain_order {flop_list k} {
-    set leading {}
-    set rest {}
-    foreach flop $flop_list {
-        if {$::falling($flop)} {
-            lappend leading $flop
-        } else {
-            lappend rest $flop
-        }
-    }
-    set best {}
-    set best_length 0
-    foreach from_top {0 1} {
-        set order [serpentine $rest $from_top]
-        foreach candidate [list $order [lreverse $order]] {
-            if {[llength $leading]} {
-                set head_run [serpentine $leading $from_top]
-                if {[distance $::location([lindex $head_run end]) $::location([lindex $candidate 0])]
-                    > [distance $::location([lindex $head_run 0]) $::location([lindex $candidate 0])]} {
-                    set head_run [lreverse $head_run]
-                }
-                set candidate [concat $head_run $candidate]
-            }
-            set length [expr {[distance $::head_point($k) $::location([lindex $candidate 0])]
-                              + [distance $::location([lindex $candidate end]) $::tail_point($k)]}]
-            if {$best eq "" || $length < $best_length} {
-                set best $candidate
-                set best_length $length
-            }
-        }
-    }
-
-    # A synchronizer's first stage must feed its second stage alone, so it
-    # never ends a chain, where the scan-out mux would load it
-    set last [expr {[llength $best] - 1}]
-    while {$last >= 0 && [is_first_stage [lindex $best $last]]} {
+# A synchronizer's first stage must feed its second stage alone, so it
+# never ends a chain, where the scan-out mux would load it
+proc end_on_later_stage {order k} {
+    set last [expr {[llength $order] - 1}]
+    while {$last >= 0 && [is_first_stage [lindex $order $last]]} {
         incr last -1
     }
     if {$last < 0} {
         error "scan: chain $k holds only synchronizer first stages"
     }
-    set flop [lindex $best $last]
-    return [concat [lreplace $best $last $last] [list $flop]]
+    set flop [lindex $order $last]
+    return [concat [lreplace $order $last $last] [list $flop]]
+}
+
+# The chain starts on a rising-edge flop. The lockup latch opens at the
+# falling edge, so a falling-edge flop behind it would take the next bit.
+#
+# Falling-edge flops form one run inside the chain. The rising-edge flop in
+# front of the run passes its new bit into the run at the falling edge of the
+# same cycle, so the chain shifts one cycle fewer than it has flops.
+#
+# Flops behind a second clock mux (clk_pixel, clk_half) hang off the end of
+# their group's tree and are clocked later than the rest of the group in
+# shift (0.7 ns for clk_pixel at the fast corner), so behind a rising-edge
+# flop of the group clock they miss hold. They follow the falling-edge run,
+# half a period away, or else head the chain behind the lockup latch.
+proc chain_order {flop_list k} {
+    set falling_run {}
+    set late_run {}
+    set rest {}
+    set muxes {}
+    foreach flop $flop_list {
+        if {$::falling($flop)} {
+            lappend falling_run $flop
+        } elseif {$::clock_mux($flop) ne "NULL"} {
+            lappend late_run $flop
+            lappend muxes $::clock_mux($flop)
+        } else {
+            lappend rest $flop
+        }
+    }
+    if {[llength [lsort -unique $muxes]] > 1} {
+        error "scan: chain $k holds flops behind [llength [lsort -unique $muxes]] clock muxes"
+    }
+    if {[llength $rest] < 2} {
+        error "scan: chain $k has fewer than two flops on its group clock"
+    }
+
+    # Runs inside the chain, each either way round
+    set blocks {}
+    if {[llength $falling_run]} {
+        set falling_order [serpentine $falling_run 0]
+        set late_order [serpentine $late_run 0]
+        foreach first [list $falling_order [lreverse $falling_order]] {
+            foreach second [list $late_order [lreverse $late_order]] {
+                set block [concat $first $second]
+                lappend blocks [list $block [wire_length $block]]
+            }
+        }
+    }
+    set heads {{}}
+    if {![llength $falling_run] && [llength $late_run]} {
+        set late_order [serpentine $late_run 0]
+        set heads [list $late_order [lreverse $late_order]]
+    }
+
+    set best {}
+    set best_length 0
+    foreach from_top {0 1} {
+        set order [serpentine $rest $from_top]
+        foreach candidate [list $order [lreverse $order]] {
+            set candidate [end_on_later_stage $candidate $k]
+            foreach head $heads {
+                set chain [concat $head $candidate]
+                set length [expr {[wire_length $chain]
+                                  + [distance $::head_point($k) $::location([lindex $chain 0])]
+                                  + [distance $::location([lindex $chain end]) $::tail_point($k)]}]
+
+                # The block goes between two rising-edge flops, never first or last
+                if {[llength $blocks]} {
+                    set best_extra {}
+                    foreach entry $blocks {
+                        lassign $entry block inner
+                        set first $::location([lindex $block 0])
+                        set last  $::location([lindex $block end])
+                        for {set i 1} {$i < [llength $chain]} {incr i} {
+                            set before $::location([lindex $chain [expr {$i - 1}]])
+                            set after  $::location([lindex $chain $i])
+                            set extra [expr {$inner + [distance $before $first] + [distance $last $after]
+                                             - [distance $before $after]}]
+                            if {$best_extra eq "" || $extra < $best_extra} {
+                                set best_extra $extra
+                                set best_block $block
+                                set best_place $i
+                            }
+                        }
+                    }
+                    set chain [concat [lrange $chain 0 [expr {$best_place - 1}]] $best_block \
+                                      [lrange $chain $best_place end]]
+                    set length [expr {$length + $best_extra}]
+                }
+
+                if {$best eq "" || $length < $best_length} {
+                    set best $chain
+                    set best_length $length
+                }
+            }
+        }
+    }
+    return $best
 }
 
 proc wire_length {order} {
@@ -621,6 +689,41 @@ for {set g 0} {$g < $group_count} {incr g} {
     set sorted [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
     set half [expr {([llength $sorted] + 1) / 2}]
     set parts [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+
+    # Falling-edge flops and flops behind a clock mux need the run that
+    # chain_order gives them, so they all go to the half where most of them lie
+    set special {}
+    set ordinary {}
+    foreach flop $sorted {
+        if {$falling($flop) || $clock_mux($flop) ne "NULL"} {
+            lappend special $flop
+        } else {
+            lappend ordinary $flop
+        }
+    }
+    if {[llength $special]} {
+        set median [lindex $location([lindex $sorted [expr {$half - 1}]]) $axis]
+        set below 0
+        foreach flop $special {
+            if {[lindex $location($flop) $axis] <= $median} {
+                incr below
+            }
+        }
+        set low_side [expr {2 * $below >= [llength $special]}]
+        set size [expr {$low_side ? $half : [llength $sorted] - $half}]
+        set room [expr {$size - [llength $special]}]
+        if {$room < 2} {
+            error "scan: group $g has [llength $special] falling-edge or clock-mux flops, too many for one chain"
+        }
+        if {$low_side} {
+            set parts [list [concat $special [lrange $ordinary 0 [expr {$room - 1}]]] \
+                            [lrange $ordinary $room end]]
+        } else {
+            set split [expr {[llength $ordinary] - $room}]
+            set parts [list [lrange $ordinary 0 [expr {$split - 1}]] \
+                            [concat [lrange $ordinary $split end] $special]]
+        }
+    }
 
     set first  [expr {$g * $chains_per_group}]
     set second [expr {$first + 1}]
@@ -706,7 +809,11 @@ set linked 0
 for {set k 0} {$k < $scan_chain_count} {incr k} {
     set g [expr {$k / $chains_per_group}]
     set previous $latch($k)
-    set previous_falling 1
+    set previous_edge latch
+    set previous_mux NULL
+    set shifts($k) 0
+    set falling_orders($k) {}
+    set order 0
     foreach flop $chain($k) {
         incr linked
         if {[source_cell [[$flop findITerm SCD] getNet]] ne $previous} {
@@ -715,21 +822,38 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
         if {[source_cell [[$flop findITerm SCE] getNet]] ne $enable_cell($g)} {
             lappend failures "chain $k: [plain_name $flop] is not on the scan enable of group $g"
         }
-        lassign [trace_clock $flop] clock_group - - edge
+        lassign [trace_clock $flop] clock_group - - flop_falling mux
         if {$clock_group != $g} {
             lappend failures "chain $k: [plain_name $flop] is not clocked by group $g"
         }
-        if {$edge && !$previous_falling} {
-            lappend failures "chain $k: falling-edge flop [plain_name $flop] follows a rising-edge flop"
+        if {$flop_falling} {
+            lappend falling_orders($k) $order
+            if {$previous_edge eq "latch"} {
+                lappend failures "chain $k: starts on falling-edge flop [plain_name $flop]"
+            }
+        } elseif {$mux ne "NULL" && $previous_edge eq "rising" && $previous_mux ne $mux} {
+            lappend failures "chain $k: [plain_name $flop], behind clock mux [plain_name $mux], follows rising-edge flop [plain_name $previous] of an earlier clock"
+        }
+
+        # A rising-edge flop and the falling-edge flop behind it are one stage
+        if {!($flop_falling && $previous_edge eq "rising")} {
+            incr shifts($k)
         }
         set previous $flop
-        set previous_falling $edge
+        set previous_edge [expr {$flop_falling ? "falling" : "rising"}]
+        set previous_mux $mux
+        incr order
     }
     if {[source_cell [[$scan_mux($k) findITerm A1] getNet]] ne $previous} {
         lappend failures "chain $k: the last flop does not reach the scan-out mux"
     }
     if {[is_first_stage $previous]} {
         lappend failures "chain $k: ends on synchronizer first stage [plain_name $previous]"
+    }
+
+    # The falling edge of the last group comes after the tester strobe
+    if {$previous_edge eq "falling"} {
+        lappend failures "chain $k: ends on falling-edge flop [plain_name $previous]"
     }
 }
 if {$linked != $flop_count} {
@@ -764,13 +888,27 @@ for {set g 0} {$g < $group_count} {incr g} {
 }
 lappend lines ""
 lappend lines "Chains, with the length of their links (um)"
-lappend lines [format "%-6s %6s %8s %10s   %s" chain group flops length "last flop"]
+lappend lines [format "%-6s %6s %8s %8s %10s   %s" chain group flops shifts length "first and last flop"]
 set lengths {}
 for {set k 0} {$k < $scan_chain_count} {incr k} {
     set count [llength $chain($k)]
     lappend lengths $count
-    lappend lines [format "%-6d %6d %8d %10.0f   %s" $k [expr {$k / $chains_per_group}] $count \
-        [wire_length $chain($k)] [plain_name [lindex $chain($k) end]]]
+    lappend lines [format "%-6d %6d %8d %8d %10.0f   %s" $k [expr {$k / $chains_per_group}] $count $shifts($k) \
+        [wire_length $chain($k)] [plain_name [lindex $chain($k) 0]]]
+    lappend lines [format "%-6s %6s %8s %8s %10s   %s" "" "" "" "" "" [plain_name [lindex $chain($k) end]]]
+}
+
+lappend lines ""
+lappend lines "Falling-edge flops, with the order of the first and last and the flop ahead of them"
+lappend lines [format "%-6s %8s %8s %8s   %s" chain flops first last ahead]
+for {set k 0} {$k < $scan_chain_count} {incr k} {
+    if {![llength $falling_orders($k)]} {
+        continue
+    }
+    set first [lindex $falling_orders($k) 0]
+    set ahead [expr {$first > 0 ? [plain_name [lindex $chain($k) [expr {$first - 1}]]] : "lockup latch"}]
+    lappend lines [format "%-6d %8d %8d %8d   %s" $k [llength $falling_orders($k)] $first \
+        [lindex $falling_orders($k) end] $ahead]
 }
 set chain_spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 if {$chain_spread > 1} {
@@ -806,10 +944,18 @@ foreach failure $failures {
 close $report
 
 proc write_chains {path} {
-    global scan_chain_count chain chains_per_group falling
+    global scan_chain_count chain chains_per_group falling shifts
     set out [open $path w]
     puts $out "# Chain k shifts in at pix_data\[k\] and out at out_data\[k\], order 0 first."
-    puts $out "# The edge is that of the flop's clock pin in shift."
+    puts $out "# The edge is that of the flop's clock pin in shift. A bit passes a rising-edge"
+    puts $out "# flop and the falling-edge flop behind it in one shift cycle, so a chain takes"
+    puts $out "# one shift cycle fewer than its flops for each such pair."
+    puts $out "#"
+    puts $out [format "# %-5s %6s %6s" chain flops shifts]
+    for {set k 0} {$k < $scan_chain_count} {incr k} {
+        puts $out [format "# %-5d %6d %6d" $k [llength $chain($k)] $shifts($k)]
+    }
+    puts $out "#"
     puts $out [format "# %-5s %6s %6s  %-72s %s" chain group order instance edge]
     for {set k 0} {$k < $scan_chain_count} {incr k} {
         set order 0

@@ -1,11 +1,11 @@
 // ============================================================================
-// scan_shift_sim_delay.v  Delay cell with the corner's delay
+// scan_shift_sim_delay.v  Stagger delay cell with the corner's delay
 // ============================================================================
 `timescale 1ns/1ps
 
-// Replaces the kit's zero-delay model, so that the stagger steps and the
-// scan enable taps are seen in simulation
-module sg13g2_dlygate4sd3_1 (X, A);
+// Takes the place of sg13g2_dlygate4sd3_1 in the stagger and scan enable
+// delay lines only, so that the steps between groups are seen in simulation
+module scan_shift_sim_step_cell (X, A);
   output X;
   input  A;
 

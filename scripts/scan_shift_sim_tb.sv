@@ -56,8 +56,10 @@ module scan_shift_sim_tb;
   // Chain model
   // ==========================================================================
   // Rising-edge stages move at the clk rise and falling-edge stages at the
-  // fall, each from its predecessor. Stage 0 takes the lockup latch, which
-  // shows pix_data while clk is low and holds it from the rise.
+  // fall, each from its predecessor. A falling-edge stage behind a rising-edge
+  // one therefore takes the bit that stage took at the rise of the cycle.
+  // Stage 0 takes the lockup latch, which shows pix_data while clk is low and
+  // holds it from the rise.
   task automatic model_edge(input bit fall);
     for (int k = 0; k < CHAINS; k++) begin
       for (int p = chain_length[k] - 1; p >= 0; p--) begin
@@ -153,8 +155,8 @@ module scan_shift_sim_tb;
 
   task automatic report_phase(input string phase);
     for (int k = 0; k < CHAINS; k++) begin
-      $display("scan_shift_sim: %-7s chain %0d: %0d flops, %0d bits compared, %0d mismatches",
-               phase, k, chain_length[k], compared[k], mismatches[k]);
+      $display("scan_shift_sim: %-7s chain %0d: %0d flops, %0d shifts, %0d bits compared, %0d mismatches",
+               phase, k, chain_length[k], chain_shifts[k], compared[k], mismatches[k]);
       compared[k]   = 0;
       mismatches[k] = 0;
     end
@@ -189,9 +191,12 @@ module scan_shift_sim_tb;
     repeat (2 * LONGEST + 2) begin
       shift_cycle();
     end
+
+    // The first bit reaches out_data after exactly the chain's shift count
     for (int k = 0; k < CHAINS; k++) begin
-      if (compared[k] < 2 * LONGEST + 2 - chain_length[k]) begin
-        $display("scan_shift_sim: chain %0d compared only %0d bits in the shift-through", k, compared[k]);
+      if (compared[k] != 2 * LONGEST + 3 - chain_shifts[k]) begin
+        $display("scan_shift_sim: chain %0d compared %0d bits in the shift-through, %0d expected for %0d shifts",
+                 k, compared[k], 2 * LONGEST + 3 - chain_shifts[k], chain_shifts[k]);
         errors++;
       end
     end
