@@ -887,11 +887,8 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 # ----------------------------------------------------------------------------
 # repair_timing -hold stops with signal 11 on this design after a few dozen
 # moves, with any set of modes and corners. Hold is mended here instead: each
-# endpoint under the margin in any mode gets delay cells at its own pin, no
-# more than its smallest setup slack over the modes allows, a round per
-# parasitic estimate. Capture mode needs its own look, because there the
-# tester clock reaches the pixel and half-rate flops later than their own
-# clocks do in func, while the inputs still change right after the clk pin.
+# endpoint under the margin gets delay cells at its own pin, no more than its
+# setup slack allows, a round per parasitic estimate.
 proc pin_slack {name kind} {
     set slack [get_property [get_pins $name] $kind]
     if {![string is double -strict $slack] || $slack > 1e6} {
@@ -900,79 +897,130 @@ proc pin_slack {name kind} {
     return $slack
 }
 
-set hold_modes {func shift capture}
+proc insert_hold_cells {pin cells} {
+    set location [centroid [list [sta::sta_to_db_pin $pin]]]
+    set inserted {}
+    foreach cell $cells {
+        lappend inserted [insert_buffer -load_pins [list $pin] -buffer_cell $cell \
+            -location $location -buffer_name hold -net_name hold_net]
+    }
+    return $inserted
+}
+
 set hold_cells {}
 set hold_unmet {}
 for {set round 0} {$round < 6} {incr round} {
-    set need [dict create]
-    foreach mode $hold_modes {
-        set_mode $mode
-        set ends [find_timing_paths -path_delay min -slack_max $hold_margin \
-            -endpoint_path_count 1 -group_path_count 100000]
-        foreach end $ends {
-            set endpoint [get_property $end endpoint]
-            # Ports against the forwarded clock were balanced by hand above
-            if {[get_property $endpoint is_port]} {
-                continue
-            }
-            set name [get_full_name $endpoint]
-            set missing [expr {$hold_margin - [pin_slack $name slack_min]}]
-            if {![dict exists $need $name] || $missing > [dict get $need $name]} {
-                dict set need $name $missing
-            }
+    set ends [find_timing_paths -path_delay min -slack_max $hold_margin \
+        -endpoint_path_count 1 -group_path_count 100000]
+    set pins {}
+    foreach end $ends {
+        set endpoint [get_property $end endpoint]
+        # Ports against the forwarded clock were balanced by hand above
+        if {[get_property $endpoint is_port]} {
+            continue
         }
+        lappend pins [get_full_name $endpoint]
     }
-    set spare [dict create]
-    foreach mode $hold_modes {
-        set_mode $mode
-        foreach name [dict keys $need] {
-            set room [expr {[pin_slack $name slack_max] - $setup_margin}]
-            if {![dict exists $spare $name] || $room < [dict get $spare $name]} {
-                dict set spare $name $room
-            }
-        }
-    }
-    set_mode func
-
-    note "hold round $round, [dict size $need] endpoints"
+    set pins [lsort -unique $pins]
+    note "hold round $round, [llength $pins] endpoints"
     set hold_unmet {}
+    set inserted 0
+    foreach name $pins {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            continue
+        }
+        set need  [expr {$hold_margin - [pin_slack $name slack_min]}]
+        set spare [expr {[pin_slack $name slack_max] - $setup_margin}]
+        # A miss of several nanoseconds is a fault of the design or its
+        # constraints, not a hold to pad out
+        if {$need > $hold_limit} {
+            lappend hold_unmet $name
+            continue
+        }
+        set cells {}
+        while {$need > 0 && [llength $cells] < 8} {
+            if {$need > 0.18 && $spare >= 0.55} {
+                set step {sg13g2_dlygate4sd3_1 0.55}
+            } elseif {$spare >= 0.18} {
+                set step {sg13g2_dlygate4sd1_1 0.18}
+            } else {
+                break
+            }
+            lappend cells [lindex $step 0]
+            set need  [expr {$need - [lindex $step 1]}]
+            set spare [expr {$spare - [lindex $step 1]}]
+        }
+        if {![llength $cells]} {
+            lappend hold_unmet $name
+            continue
+        }
+        lappend hold_cells {*}[insert_hold_cells $pin $cells]
+        incr inserted [llength $cells]
+    }
+    if {!$inserted} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Hold in shift and capture
+# ----------------------------------------------------------------------------
+# In capture the tester clock reaches the pixel and half-rate flops later
+# than their own clocks do in func, while the inputs still change right
+# after the clk pin edge. These modes are timed in sessions of their own,
+# one mode and corner each, because switching modes in this session after
+# the netlist has changed stops the timer with an assertion. A delay cell
+# gives about 0.55 ns at the slow corner and 0.24 ns at the fast one.
+set test_hold_cells {}
+set test_hold_unmet {}
+set listing {
+    set ends [find_timing_paths -path_delay min -slack_max MARGIN \
+        -endpoint_path_count 1 -group_path_count 100000]
+    foreach end $ends {
+        set endpoint [get_property $end endpoint]
+        if {![get_property $endpoint is_port]} {
+            puts "endpoint [get_full_name $endpoint] [get_property $end slack]"
+        }
+    }
+}
+set listing [string map [list MARGIN $hold_margin] $listing]
+for {set round 0} {$round < 3} {incr round} {
+    set need [dict create]
+    foreach mode {shift capture} {
+        foreach {corner step} {slow 0.55 fast 0.24} {
+            set output [single_session $mode $corner $listing]
+            foreach line [split $output \n] {
+                if {[regexp {^endpoint (\S+) (\S+)$} $line -> name slack]} {
+                    set count [expr {int(ceil(($hold_margin - $slack) / $step))}]
+                    if {![dict exists $need $name] || $count > [dict get $need $name]} {
+                        dict set need $name $count
+                    }
+                }
+            }
+        }
+    }
+    note "test mode hold round $round, [dict size $need] endpoints"
+    set test_hold_unmet {}
     set inserted 0
     foreach name [lsort [dict keys $need]] {
         set pin [get_pins -quiet $name]
         if {![llength $pin]} {
             continue
         }
-        set missing [dict get $need $name]
-        set room    [dict get $spare $name]
-        # A miss of several nanoseconds is a fault of the design or its
-        # constraints, not a hold to pad out
-        if {$missing > $hold_limit} {
-            lappend hold_unmet $name
+        set count [dict get $need $name]
+        set room  [expr {int(floor(([pin_slack $name slack_max] - $setup_margin) / 0.6))}]
+        set count [expr {min($count, $room, 8)}]
+        if {$count <= 0 || [dict get $need $name] > 8} {
+            lappend test_hold_unmet $name
+        }
+        if {$count <= 0} {
             continue
         }
-        set cells {}
-        while {$missing > 0 && [llength $cells] < 8} {
-            if {$missing > 0.18 && $room >= 0.55} {
-                set step {sg13g2_dlygate4sd3_1 0.55}
-            } elseif {$room >= 0.18} {
-                set step {sg13g2_dlygate4sd1_1 0.18}
-            } else {
-                break
-            }
-            lappend cells [lindex $step 0]
-            set missing [expr {$missing - [lindex $step 1]}]
-            set room    [expr {$room - [lindex $step 1]}]
-        }
-        if {![llength $cells]} {
-            lappend hold_unmet $name
-            continue
-        }
-        set location [centroid [list [sta::sta_to_db_pin $pin]]]
-        foreach cell $cells {
-            lappend hold_cells [insert_buffer -load_pins [list $pin] -buffer_cell $cell \
-                -location $location -buffer_name hold -net_name hold_net]
-            incr inserted
-        }
+        lappend test_hold_cells {*}[insert_hold_cells $pin [lrepeat $count sg13g2_dlygate4sd3_1]]
+        incr inserted $count
     }
     if {!$inserted} {
         break
@@ -1034,6 +1082,11 @@ puts $report ""
 puts $report [format "%-40s %10d" "hold delay cells" [llength $hold_cells]]
 puts $report [format "%-40s %10d" "hold endpoints left unmended" [llength $hold_unmet]]
 foreach name [lrange $hold_unmet 0 19] {
+    puts $report "  $name"
+}
+puts $report [format "%-40s %10d" "shift and capture hold delay cells" [llength $test_hold_cells]]
+puts $report [format "%-40s %10d" "shift and capture endpoints unmended" [llength $test_hold_unmet]]
+foreach name [lrange $test_hold_unmet 0 19] {
     puts $report "  $name"
 }
 

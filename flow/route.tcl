@@ -96,6 +96,19 @@ if {$overflow > 0} {
 }
 
 estimate_parasitics -global_routing
+
+# Slew and capacitance again on the routes' own parasitics, since long nets
+# that placement estimated short break the limits at sign-off
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/route_congestion.rpt
+set overflow [overflow_count $flow_dir/route_congestion.rpt]
+if {$overflow > 0} {
+    write_db $flow_dir/route_congested.odb
+    error "global routing after electrical repair overflows in $overflow gcells"
+}
+estimate_parasitics -global_routing
 set global_setup [sta::worst_slack_cmd max]
 set global_hold  [sta::worst_slack_cmd min]
 
