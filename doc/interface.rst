@@ -451,6 +451,13 @@ groups of two chains (chains 2g and 2g + 1 in group g). In shift, group g is
 clocked g delay steps of 2.4 to 2.6 ns (fast corner) after group 0, so no 2 ns
 window holds the edges of more than one group.
 
+The twelve flip-flops that take ``pix_data[11:0]`` on the falling edge of
+``pix_clk`` also shift on the falling edge. They form one run inside a chain,
+behind a rising-edge flip-flop that passes each bit into the run in the same
+cycle, so that chain needs one shift cycle fewer than it has flip-flops. The
+chain list of a layout (``scan_chains.txt``) gives every chain's flip-flops in
+order and its count of shift cycles.
+
 In test mode ``out_clk`` is the clock of shift group 2, the group of the
 output domain: it follows ``clk``, two stagger steps later while ``scan_en`` is
 1.
