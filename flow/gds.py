@@ -36,6 +36,11 @@ METAL = {
 DRAWING, PIN, FILLER, NOFILL, LABEL = 0, 2, 22, 23, 25
 ACTIV, GATPOLY, EDGESEAL, TRANS, NO_METAL_FILL = 1, 5, 39, 26, 160
 
+
+def um(value):
+    return int(round(value * 1000))
+
+
 # ----------------------------------------------------------------------------
 # Design with the kit's cell layouts
 # ----------------------------------------------------------------------------
@@ -67,13 +72,20 @@ config.produce_cell_outlines = False
 options = db.LoadLayoutOptions()
 options.lefdef_config = config
 
+# Design name and die from the DEF header
+top_name, die_area, units = None, None, None
 with open(design) as stream:
     for line in stream:
+        fields = line.split()
         if line.startswith("DESIGN "):
-            top_name = line.split()[1]
+            top_name = fields[1]
+        elif line.startswith("UNITS DISTANCE MICRONS"):
+            units = int(fields[3])
+        elif line.startswith("DIEAREA"):
+            die_area = [int(fields[i]) for i in (2, 3, 6, 7)]
             break
-    else:
-        fail(f"{design} names no design")
+if top_name is None or die_area is None or units is None:
+    fail(f"{design} gives no design name, units or die area")
 
 layout = db.Layout()
 layout.read(design, options)
@@ -105,7 +117,8 @@ def region(number, datatype, cell=top):
     return db.Region(cell.begin_shapes_rec(layer(number, datatype)))
 
 
-die = top.bbox()
+scale = 1000 // units
+die = db.Box(*[value * scale for value in die_area])
 report_lines = []
 
 # ----------------------------------------------------------------------------
@@ -131,15 +144,27 @@ log(f"{ports} port pin shapes")
 # ----------------------------------------------------------------------------
 # Bond pads
 # ----------------------------------------------------------------------------
-# The kit's 70 um bond pad abuts the outer edge of every pad cell, centred on
-# its pad pin, and is flattened into the top cell
+# The kit's 70 um bond pad is centred on the pad pin of every pad cell and
+# flattened into the top cell. It stands 7 um off the cell's outer edge, and
+# the gap is bridged on each of its metals: the pad pin is only 3 um deep,
+# and the kit recommends 7 um of metal where it leaves a bond pad (Pad.fR).
+EXIT = um(7.0)
 pads = db.Layout()
 pads.read(bondpad)
 pad_cell = pads.top_cell()
 pad_box = pad_cell.bbox()
 pad_size = pad_box.width()
+half = pad_size // 2
+pad_metals = [
+    number for number in METAL.values()
+    if pads.find_layer(number, DRAWING) is not None
+    and pad_cell.bbox(pads.find_layer(number, DRAWING)) == pad_box
+]
+if not pad_metals:
+    fail(f"{bondpad} has no metal over the whole pad")
 bond_cells = {c.cell_index() for c in layout.each_cell() if c.name.startswith("sg13g2_IOPad")}
 bond_count = 0
+bridges = db.Region()
 staging = layout.create_cell("bond_pad")
 staging.copy_tree(pad_cell)
 for instance in top.each_inst():
@@ -152,14 +177,19 @@ for instance in top.each_inst():
         "south": box.bottom - die.bottom, "north": die.top - box.top,
     }
     side = min(gaps, key=gaps.get)
+    x, y = box.center().x, box.center().y
     if side == "west":
-        spot = db.Point(box.left - pad_size // 2, box.center().y)
+        spot = db.Point(box.left - EXIT - half, y)
+        bridges.insert(db.Box(box.left - EXIT, y - half, box.left, y + half))
     elif side == "east":
-        spot = db.Point(box.right + pad_size // 2, box.center().y)
+        spot = db.Point(box.right + EXIT + half, y)
+        bridges.insert(db.Box(box.right, y - half, box.right + EXIT, y + half))
     elif side == "south":
-        spot = db.Point(box.center().x, box.bottom - pad_size // 2)
+        spot = db.Point(x, box.bottom - EXIT - half)
+        bridges.insert(db.Box(x - half, box.bottom - EXIT, x + half, box.bottom))
     else:
-        spot = db.Point(box.center().x, box.top + pad_size // 2)
+        spot = db.Point(x, box.top + EXIT + half)
+        bridges.insert(db.Box(x - half, box.top, x + half, box.top + EXIT))
     top.insert(db.CellInstArray(staging.cell_index(),
                                 db.Trans(spot - pad_box.center())))
     bond_count += 1
@@ -167,6 +197,8 @@ for instance in list(top.each_inst()):
     if instance.cell_index == staging.cell_index():
         instance.flatten()
 layout.delete_cell_rec(staging.cell_index())
+for number in pad_metals:
+    top.shapes(layer(number, DRAWING)).insert(bridges)
 report_lines.append(f"{'bond pads':<28} {bond_count:>10d}")
 log(f"{bond_count} bond pads")
 
@@ -177,8 +209,8 @@ log(f"{bond_count} bond pads")
 ring = db.Layout()
 ring.read(sealring)
 ring_top = ring.top_cell()
-if ring_top.bbox() != die and not die.contains(ring_top.bbox()):
-    fail(f"seal ring {ring_top.bbox()} does not fit the die {die}")
+if ring_top.bbox() != die:
+    fail(f"seal ring {ring_top.bbox()} is not the die {die}")
 staging = layout.create_cell("seal_ring")
 staging.copy_tree(ring_top)
 top.insert(db.CellInstArray(staging.cell_index(), db.Trans()))
@@ -186,7 +218,8 @@ for instance in list(top.each_inst()):
     if instance.cell_index == staging.cell_index():
         instance.flatten()
 layout.delete_cell_rec(staging.cell_index())
-inside = region(EDGESEAL, 0).merged().holes()
+# Fill keeps 5 um inside the ring, clear of its own Activ and implant
+inside = region(EDGESEAL, 0).merged().holes().sized(-um(5.0))
 if inside.is_empty():
     fail("the seal ring has no inner edge")
 log("seal ring")
@@ -194,41 +227,49 @@ log("seal ring")
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-# Squares on the filler datatype in the top cell, laid out as the kit's fill
-# macros do, but in tiles of 400 um so that no layer is flattened at once
+# Shapes on the filler datatype in the top cell, in tiles of 400 um so that
+# no layer is flattened at once. Each pattern is aligned to every free polygon
+# on its own, not to one grid for the die, which packs the gaps between routes
+# far better. Smaller patterns then take what the larger ones left.
 TILE = 400000
 
 
-def tiles():
+def tiles(space):
+    """Tiles shrunk by half the fill space, so that two tiles' fill keeps apart."""
     box = inside.bbox()
     for x in range(box.left, box.right, TILE):
         for y in range(box.bottom, box.top, TILE):
-            yield db.Box(x, y, min(x + TILE, box.right), min(y + TILE, box.top))
+            tile = db.Box(x, y, min(x + TILE, box.right), min(y + TILE, box.top))
+            yield tile.enlarged(-space // 2, -space // 2)
 
 
-def um(value):
-    return int(round(value * 1000))
-
-
-def grid(window, width, height, step_x, step_y, origin):
-    boxes = db.Region()
-    x0 = origin[0] + ((window.left - origin[0]) // step_x) * step_x
-    y0 = origin[1] + ((window.bottom - origin[1]) // step_y) * step_y
-    for x in range(x0, window.right, step_x):
-        for y in range(y0, window.top, step_y):
-            boxes.insert(db.Box(x, y, x + width, y + height))
-    return boxes
-
-
-def fill_squares(free, window, sizes, origin=(0, 0)):
-    """Largest squares first; each smaller size fills what the larger left."""
-    placed = db.Region()
-    for width, height, gap in sizes:
-        candidates = grid(window, width, height, width + gap, height + gap, origin)
-        keep = candidates.inside(free)
-        placed += keep
-        free = free - keep.sized(gap)
+def fill(free, patterns, space):
+    """Places each pattern (shapes, footprint, steps) in turn; {layer: Region}."""
+    work = layout.create_cell("fill")
+    cells = []
+    for shapes, footprint, step_x, step_y in patterns:
+        cell = layout.create_cell("fill_pattern")
+        cells.append(cell.cell_index())
+        for index, box in shapes:
+            cell.shapes(index).insert(box)
+        remaining, untouched = db.Region(), db.Region()
+        work.fill_region(free, cell.cell_index(), footprint, db.Vector(step_x, 0), db.Vector(0, step_y),
+                         None, remaining, db.Vector(space, space), untouched)
+        free = remaining + untouched
+    placed = {}
+    for index in {index for shapes, *_ in patterns for index, _ in shapes}:
+        placed[index] = db.Region()
+        placed[index].insert(work.begin_shapes_rec(index))
+    layout.delete_cell(work.cell_index())
+    for index in cells:
+        layout.delete_cell(index)
     return placed
+
+
+# Two free polygons can touch at a corner, and shapes placed into both can
+# meet there. Those few are dropped.
+def apart(placed, space):
+    return placed.not_interacting(placed.space_check(space).polygons())
 
 
 instance_outlines = db.Region()
@@ -236,64 +277,74 @@ for instance in top.each_inst():
     instance_outlines.insert(instance.bbox())
 instance_outlines.merge()
 
-# Metal1 to Metal5: 1 um squares, with 3 um blocks of four first; 0.42 um from
-# any metal and 1 um from TRANS. TopMetal: 5 x 10 um, 3 um from any metal.
+# The large squares stand far enough apart to hold Metal3 and Metal4 under
+# the 60% global maximum over the open areas. Smaller squares 0.6 um apart
+# then go between the routes, where the logic would leave Metal1 to Metal4
+# near the 25% local minimum otherwise. Every metal keeps 0.42 um from drawn
+# metal and 1 um from TRANS, TopMetal 3 um from drawn metal.
 metal_fill = {
-    "Metal1": (0.42, [(3.5, 3.5, 1.5), (1.0, 1.0, 1.5)]),
-    "Metal2": (0.42, [(3.5, 3.5, 1.5), (1.0, 1.0, 1.5)]),
-    "Metal3": (0.42, [(4.0, 4.0, 2.0), (1.0, 1.0, 2.0)]),
-    "Metal4": (0.42, [(4.0, 4.0, 2.0), (1.0, 1.0, 2.0)]),
-    "Metal5": (0.42, [(4.0, 4.0, 2.0), (1.0, 1.0, 2.0)]),
+    "Metal1":    (0.42, [(3.5, 3.5, 1.5), (2.0, 2.0, 0.6), (1.0, 1.0, 0.6)]),
+    "Metal2":    (0.42, [(3.0, 3.0, 1.2), (1.5, 1.5, 0.6), (1.0, 1.0, 0.6)]),
+    "Metal3":    (0.42, [(3.0, 3.0, 1.2), (1.5, 1.5, 0.6), (1.0, 1.0, 0.6)]),
+    "Metal4":    (0.42, [(3.0, 3.0, 1.6), (1.5, 1.5, 0.6), (1.0, 1.0, 0.6)]),
+    "Metal5":    (0.42, [(4.0, 4.0, 2.0), (1.0, 1.0, 2.0)]),
     "TopMetal1": (3.0, [(5.0, 10.0, 3.05)]),
     "TopMetal2": (3.0, [(5.0, 10.0, 3.05)]),
 }
 areas = {}
 total = inside.area()
-for name, (space, sizes) in metal_fill.items():
+for name, (clearance, sizes) in metal_fill.items():
     number = METAL[name]
-    target = top.shapes(layer(number, FILLER))
+    index = layer(number, FILLER)
+    patterns = []
+    for width, height, space in sizes:
+        box = db.Box(0, 0, um(width), um(height))
+        patterns.append(([(index, box)], box, um(width + space), um(height + space)))
+    space = min(space for *_, space in sizes)
     filled = 0
-    for window in tiles():
-        clip = db.Region(window)
-        halo = db.Box(window.left - um(6), window.bottom - um(6), window.right + um(6), window.top + um(6))
+    for window in tiles(um(space)):
+        halo = window.enlarged(um(6), um(6))
         blocked = db.Region()
         for datatype in (DRAWING, PIN, NOFILL):
             blocked += db.Region(top.begin_shapes_rec_touching(layer(number, datatype), halo))
-        blocked = blocked.sized(um(space))
+        blocked = blocked.sized(um(clearance))
         blocked += db.Region(top.begin_shapes_rec_touching(layer(TRANS, 0), halo)).sized(um(1.0))
         blocked += db.Region(top.begin_shapes_rec_touching(layer(NO_METAL_FILL, 0), halo))
-        free = (inside & clip) - blocked
-        squares = fill_squares(free, window, [(um(w), um(h), um(g)) for w, h, g in sizes])
-        target.insert(squares)
-        filled += squares.area()
+        free = (inside & db.Region(window)) - blocked
+        placed = apart(fill(free, patterns, um(space))[index], um(space))
+        top.shapes(index).insert(placed)
+        filled += placed.area()
     areas[name] = filled
     log(f"{name} fill")
 
 # Activ and GatPoly only where no cell or bond pad lies, 1.5 um off every
 # outline, which also keeps them clear of the device layers inside the cells.
-# The open area is a checkerboard of 20 um squares, GatPoly strips on one
-# colour and Activ squares on the other, 1.1 um apart, since the cells alone
-# hold far less GatPoly than the 15% that the density rules ask for.
-SQUARE = um(20.0)
-activ_target = top.shapes(layer(ACTIV, FILLER))
-poly_target = top.shapes(layer(GATPOLY, FILLER))
+# Each pattern is an Activ square with a GatPoly square 1.1 um above it,
+# because the cells alone hold far less GatPoly than the 15% global minimum,
+# and the smaller one takes the narrow places.
+activ = layer(ACTIV, FILLER)
+poly = layer(GATPOLY, FILLER)
+patterns = []
+for side in (3.4, 2.0):
+    shapes = [(activ, db.Box(0, 0, um(side), um(side))),
+              (poly, db.Box(0, um(side + 1.1), um(side), um(2 * side + 1.1)))]
+    patterns.append((shapes, db.Box(0, 0, um(side), um(2 * side + 1.1)), um(side + 0.8), um(2 * side + 2.2)))
 areas["Activ"] = 0
 areas["GatPoly"] = 0
 bond_area = region(41, 0).sized(um(5.0))
 open_area = inside - instance_outlines.sized(um(1.5)) - bond_area
-for window in tiles():
+for window in tiles(um(1.1)):
     free = open_area & db.Region(window)
-    board = db.Region()
-    for x in range(window.left - window.left % SQUARE, window.right, SQUARE):
-        for y in range(window.bottom - window.bottom % SQUARE, window.top, SQUARE):
-            if (x // SQUARE + y // SQUARE) % 2 == 0:
-                board.insert(db.Box(x, y, x + SQUARE, y + SQUARE))
-    poly = fill_squares(free & board, window, [(um(5.0), um(1.4), um(0.8))])
-    activ = fill_squares(free - board.sized(um(1.1)), window, [(um(3.4), um(3.4), um(1.6))])
-    poly_target.insert(poly)
-    activ_target.insert(activ)
-    areas["Activ"] += activ.area()
-    areas["GatPoly"] += poly.area()
+    if free.is_empty():
+        continue
+    placed = fill(free, patterns, um(1.1))
+    crowded = placed[activ].space_check(um(0.42)).polygons()
+    crowded += placed[poly].space_check(um(0.8)).polygons()
+    crowded += placed[activ].separation_check(placed[poly], um(1.1)).polygons()
+    for index in (activ, poly):
+        kept = placed[index].not_interacting(crowded)
+        top.shapes(index).insert(kept)
+        areas["Activ" if index == activ else "GatPoly"] += kept.area()
 log("Activ and GatPoly fill")
 
 report_lines.append("")
