@@ -32,3 +32,11 @@ set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_
 if {[llength $scan_data_pins]} {
     set_false_path -to $scan_data_pins
 }
+
+# ----------------------------------------------------------------------------
+# Outputs other than the scan outputs
+# ----------------------------------------------------------------------------
+# In shift only out_data[7:0] carry data. out_valid, pix_ready and irq follow
+# the shifting flops and are not strobed by the tester, as the specification
+# states for the test modes.
+set_false_path -to [get_ports {out_valid pix_ready irq}]

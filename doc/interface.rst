@@ -464,7 +464,9 @@ output domain: it follows ``clk``, two stagger steps later while ``scan_en`` is
 
 The tester clock is 25 MHz (40 ns). The tester drives inputs 0 to 10 ns after
 the rising edge of ``clk`` and strobes outputs 10 ns before the next rising
-edge. ``clk`` must be held low for one full period before and after every edge
+edge. In shift only ``out_data[7:0]`` are strobed, because ``out_valid``,
+``pix_ready`` and ``irq`` then follow the shifting flip-flops and carry no
+data. ``clk`` must be held low for one full period before and after every edge
 of ``scan_en``.
 
 12. Order of requests on shared resources
