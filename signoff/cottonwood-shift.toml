@@ -124,7 +124,9 @@ reason = "the flow replaces every flip-flop by a scan flop and stitches the chai
 # between them, with the clock stopped for a period around each scan_en edge
 [power]
 mode     = "shift"
-workload = "test=scan"
+# The bench's clk period is set to the tester's 40 ns for the whole run, as
+# the shift mode's clock is; the first period_ns given is the one it reads
+workload = "test=scan +period_ns=40"
 from_ns  = "shift_start_ns"
 to_ns    = "shift_end_ns"
 
