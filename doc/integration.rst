@@ -92,13 +92,17 @@ before the next rising edge.
 ``clk`` must be held low for one full period (40 ns) before and after every edge
 of ``scan_en``, because the four shift groups are clocked up to 18 ns apart and
 each group's scan enable follows its own delayed clock. Chains 2g and 2g + 1
-form shift group g. The chain and group list of the delivered netlist is written
-by the flow with the hand-off views.
+form shift group g. The scan stage writes the chain list of the layout
+(``scan_chains.txt``): every chain's flip-flops in shift order and its count of
+shift cycles. The chain that holds the twelve falling-edge pixel capture
+flip-flops shifts one cycle fewer than it has flip-flops.
 
 5. Hand-off views
 =================
 
-``make handoff`` builds the views from the routed database: GDS, LEF, Liberty at
-the three corners, the final netlist, SPEF at the three corners and the
-constraints of each mode, with the chain and group list. The run records state
-which database they came from and whether it is signed off.
+The flow writes the GDS, the final DEF and database, the synthesized netlist and
+the chain list into ``build/flow``, and the sign-off run writes the final netlist
+it reads from the database. The constraints of each mode are in
+``constraints/``. Abstract views for a higher level (LEF, Liberty at the three
+corners, SPEF) are not written by the flow yet. The run records state which
+database a view came from and whether it is signed off.

@@ -85,3 +85,30 @@ stage did not produce the figure.
      - 0
      - 0 (router)
      - 763,490
+   * - 007
+     - frozen RTL, kept registers, own capture branch, new chain order
+     - clock tree
+     - -0.247
+     - -0.940
+     - -0.248
+     - --
+     - --
+     - 793,326
+   * - 007
+     - frozen RTL to GDS
+     - routing
+     - -0.509 (global route)
+     - --
+     - -0.206 (slow)
+     - 0
+     - 0
+     - 794,616
+   * - 007
+     - full sign-off on run 007
+     - sign-off
+     - -1.874
+     - -24.81
+     - -0.127
+     - 0
+     - 37,570 (fill off grid)
+     - 794,616

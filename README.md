@@ -12,12 +12,16 @@ template, and sends colors and coded mask bytes to the host as one packet
 stream. It is built in IHP SG13G2 at 120 MHz, with eight SRAM macros and a ring
 of 52 pads, and is signed off flat as the single level `cottonwood`.
 
-<img src="runs/images/004_routed.png" width="320" alt="routed chip">
+<img src="runs/images/007_routed.png" width="320" alt="routed chip">
 
-The chip is **not signed off**. The RTL, its testbench and the whole flow to a
-routed, sealed and filled GDS exist and have run (runs 004 and 006); the
-sign-off command's first full run on that GDS gave SIGNOFF FAIL, and the misses
-it lists are the open work (see Status and `signoff/pending`).
+The chip is **not signed off**. The RTL is frozen, and the flow builds it from
+the committed files to a routed, sealed and filled GDS (run 007). The sign-off
+command's full run on that GDS ends SIGNOFF FAIL with 24 checks passing, LVS,
+equivalence, gate-level simulation, power and IR drop among them. Its
+RTL-against-netlist check passed every item and failed only on a stale row of
+`signoff/pending`, since removed. Timing, clocks, electrical limits and DRC
+(fill off the manufacturing grid) are open, each with its figure in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -27,17 +31,18 @@ Each result names the run that gave it; run records are in `runs/`.
 | Target | Required | Result | Run |
 |---|---|---|---|
 | Sustained input rate | 50 Mpixel/s | 50.000 Mpixel/s | sign-off bench check, `workload` run |
-| Size | about 31,000 instances | 28,264 synthesized (four lanes) | runs/003 |
-| Core clock, setup at slow corner | 8.333 ns | -0.201 ns at sign-off (3 endpoints); +0.713 ns placed | runs/005, runs/003 |
-| Hold at fast and slow corners | met | -0.913 ns slow, -0.307 ns fast at sign-off (pixel capture) | runs/005 |
-| Setup and hold in shift and capture | met | shift hold -25.96 ns, capture hold -5.42 ns at sign-off | runs/005 |
-| Output hold, 0 to 10 pF on each pin | met | +0.303 ns fast with 10 pF on out_clk only | `scripts/output_hold_loads`, routed database, wires estimated |
-| Square die, 13 pads a side | from 54% utilization | 2,479 um die, 53.9% at floorplan, 59.0% final | runs/004 |
-| Seal ring and fill | present | in the GDS | runs/004 |
-| Signals on Metal1 to Metal5 | yes | routed on Metal2 to Metal5 | runs/004 |
-| Shift edges in any 2 ns window | at most 30% | 25.0% | `scripts/shift_edge_spread`, routed database, wires estimated |
-| Idle standard-cell power | at most 15% of full load | 20.4% (placed netlist) | `scripts/idle_power`, pending |
-| Static IR drop per rail | at most 1.6% at the workload's power | 0.749% at 70.37 mW (halftone workload) | runs/005 |
+| Size | about 31,000 instances | 31,565 synthesized, 6,689 flops | runs/007 |
+| Core clock, setup at slow corner | 8.333 ns | -1.874 ns at sign-off (35 endpoints) | runs/007 |
+| Hold at fast and slow corners | met | -0.305 ns slow, -0.127 ns fast at sign-off (2 and 4 endpoints) | runs/007 |
+| Setup and hold in shift | met | hold met; output setup -1.354 ns (group 3 chain ends) | runs/007 |
+| Hold in capture | met | -2.371 ns (83 input endpoints) | runs/007 |
+| Output hold, 0 to 10 pF on each pin | met | +0.292 ns fast with 10 pF on out_clk only | `scripts/output_hold_loads`, runs/007, wires estimated |
+| Square die, 13 pads a side | from 54% utilization | 2,487 um die frozen at RTL freeze, 53.94% at floorplan, 59.62% final | runs/007 |
+| Seal ring and fill | present | in the GDS | runs/007 |
+| Signals on Metal1 to Metal5 | yes | routed on Metal2 to Metal5 | runs/007 |
+| Shift edges in any 2 ns window | at most 30% | 25.0% | `scripts/shift_edge_spread`, runs/007, wires estimated |
+| Idle standard-cell power | at most 15% of full load | 8.97% (4.834 mW against 53.90 mW) | `scripts/idle_power`, runs/007, wires estimated |
+| Static IR drop per rail | at most 1.6% at the heavier workload's power | 0.81% (halftone workload, 73.83 mW), 0.237% (shift workload, 27.56 mW) | runs/007 |
 
 ## Status
 
@@ -47,24 +52,24 @@ Closed:
   notes and the review table (`doc/design_review.rst`).
 - Reference model with an independent decoder (`model/`), generated cases
   (`tests/cases/`).
-- The whole RTL, hand-written for 8.333 ns (`rtl/`), and the self-checking
-  testbench (`tb/`): all twelve runs pass under the sign-off command's bench
-  check, with 99.4% line and 99.0% branch coverage, and the benches catch 28 of
-  30 and 19 of 20 mutants.
+- The whole RTL, hand-written for 8.333 ns (`rtl/`), frozen with the outline
+  (plan, section 7.1), and the self-checking testbench (`tb/`): all twelve runs
+  pass under the sign-off command's bench check, and the coverage and mutant
+  checks pass.
 - Flow to GDS: synthesis, pad ring, macros, power grid, placement, scan
   stitching into four balanced shift groups, clock tree, routing, fill, seal
   ring and stream-out.
+- In run 007's sign-off: RTL against netlist, equivalence, gate-level
+  simulation, LVS, crossings, routing, antenna, grid, power and IR drop on
+  both workloads.
+- The own checks all pass on run 007's database.
 
 Open:
 
-- The first full sign-off run (runs/005) ends SIGNOFF FAIL with 22 checks
-  passing, LVS, gate-level simulation, power and IR drop among them. Its misses
-  (RTL against netlist, DRC fill and pad exit metal, hold at the pixel capture
-  and in the test modes, clock port skew, electrical limits) stand in
-  `signoff/pending` with their figures.
-- The scan shift simulation fails on four of the eight chains of the routed
-  database.
-- Idle power above its 15% limit (pending, with its figure).
+- Timing: func setup and hold, shift output setup at the group 3 chain ends,
+  capture hold at the inputs; clock port skew and slew; electrical limits;
+  fill off the manufacturing grid in DRC. Each stands in `signoff/pending` with its figure and cause, and
+  runs/007 gives the fixes planned for them.
 - The hand-off views (LEF, Liberty, SPEF) are not written by the flow yet.
 
 ## Building and testing
@@ -84,7 +89,7 @@ each own check also on its bad input.
 | `make check-floorplan` | holds the placed design to the floorplan targets |
 | `make scan cts route finish gds` | scan stitching and the back end |
 | `make ci` | everything CI runs |
-| `make -k signoff` | every stage to GDS, the sign-off command on both workloads and the own checks (hours) |
+| `make signoff` | every stage to GDS, the sign-off command on both workloads and the own checks, each run even when another fails (hours) |
 
 `build/` is best made a link to a folder with room (for example under
 `/var/cache`); every result is rebuilt from the committed files. Thread counts
