@@ -243,6 +243,12 @@ def tiles(space):
             yield tile.enlarged(-space // 2, -space // 2)
 
 
+# A pattern lands wherever it fits best in its polygon, so the placed shapes
+# are moved onto the 5 nm manufacturing grid afterwards. That move is under
+# 5 nm, which every clearance below allows for.
+GRID = 5
+
+
 def fill(free, patterns, space):
     """Places each pattern (shapes, footprint, steps) in turn; {layer: Region}."""
     work = layout.create_cell("fill")
@@ -260,6 +266,7 @@ def fill(free, patterns, space):
     for index in {index for shapes, *_ in patterns for index, _ in shapes}:
         placed[index] = db.Region()
         placed[index].insert(work.begin_shapes_rec(index))
+        placed[index] = placed[index].snapped(GRID, GRID)
     layout.delete_cell(work.cell_index())
     for index in cells:
         layout.delete_cell(index)
@@ -268,8 +275,8 @@ def fill(free, patterns, space):
 
 # Two free polygons can touch at a corner, and shapes placed into both can
 # meet there. Those few are dropped.
-def apart(placed, space):
-    return placed.not_interacting(placed.space_check(space).polygons())
+def apart(placed, rule):
+    return placed.not_interacting(placed.space_check(rule).polygons())
 
 
 instance_outlines = db.Region()
@@ -280,8 +287,9 @@ instance_outlines.merge()
 # The large squares stand far enough apart to hold Metal3 and Metal4 under
 # the 60% global maximum over the open areas. Smaller squares 0.6 um apart
 # then go between the routes, where the logic would leave Metal1 to Metal4
-# near the 25% local minimum otherwise. Every metal keeps 0.42 um from drawn
-# metal and 1 um from TRANS, TopMetal 3 um from drawn metal.
+# near the 25% local minimum otherwise. The first figure is both the space
+# to drawn metal and the least space between fill shapes (0.42 um, TopMetal
+# 3 um). Every metal also keeps 1 um from TRANS.
 metal_fill = {
     "Metal1":    (0.42, [(3.5, 3.5, 1.5), (2.0, 2.0, 0.6), (1.0, 1.0, 0.6)]),
     "Metal2":    (0.42, [(3.0, 3.0, 1.2), (1.5, 1.5, 0.6), (1.0, 1.0, 0.6)]),
@@ -307,11 +315,11 @@ for name, (clearance, sizes) in metal_fill.items():
         blocked = db.Region()
         for datatype in (DRAWING, PIN, NOFILL):
             blocked += db.Region(top.begin_shapes_rec_touching(layer(number, datatype), halo))
-        blocked = blocked.sized(um(clearance))
-        blocked += db.Region(top.begin_shapes_rec_touching(layer(TRANS, 0), halo)).sized(um(1.0))
+        blocked = blocked.sized(um(clearance) + GRID)
+        blocked += db.Region(top.begin_shapes_rec_touching(layer(TRANS, 0), halo)).sized(um(1.0) + GRID)
         blocked += db.Region(top.begin_shapes_rec_touching(layer(NO_METAL_FILL, 0), halo))
         free = (inside & db.Region(window)) - blocked
-        placed = apart(fill(free, patterns, um(space))[index], um(space))
+        placed = apart(fill(free, patterns, um(space))[index], um(clearance))
         top.shapes(index).insert(placed)
         filled += placed.area()
     areas[name] = filled
@@ -340,7 +348,7 @@ for window in tiles(um(1.1)):
     placed = fill(free, patterns, um(1.1))
     crowded = placed[activ].space_check(um(0.42)).polygons()
     crowded += placed[poly].space_check(um(0.8)).polygons()
-    crowded += placed[activ].separation_check(placed[poly], um(1.1)).polygons()
+    crowded += placed[activ].separation_check(placed[poly], um(1.0)).polygons()
     for index in (activ, poly):
         kept = placed[index].not_interacting(crowded)
         top.shapes(index).insert(kept)
