@@ -260,7 +260,7 @@ what 54% starting utilization gives for the frozen netlist, and the flow now
 uses it as a fixed outline (``frozen_outline`` in ``flow/settings.tcl``). The
 die area is a goal of the sign-off configuration.
 
-.. table:: Outline at RTL freeze (floorplan report, run 007)
+.. table:: Outline at RTL freeze (synthesis and floorplan reports, run 007)
 
    ====================================== =====================
    Quantity                               Value
