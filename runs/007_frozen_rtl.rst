@@ -9,7 +9,9 @@ Run 007: frozen RTL to GDS and full sign-off
 Run 007 built the frozen RTL from a clean worktree to GDS (``make gds`` with
 ``THREADS=8``, layout from commit 4146849) and ran the sign-off command in full
 on it with ``--record`` (commit 4d4d1be, which changes only the shift SDC, the
-specification and the shift power configuration). The shift power workload ran
+specification and the shift power configuration). The GDS was then streamed
+out again with the fill snapped to the grid (commit 912b3d8) for a second DRC
+run. The shift power workload ran
 as its own configuration (``--only power,ir``), and the own checks ran on the
 same database.
 
@@ -112,7 +114,8 @@ removed since.
    power        pass   73.83 mW on the halftone workload
    ir           pass   0.65% on VDD, 0.81% on VSS (limit 1.6%)
    lvs          pass
-   drc          open   fill off the 5 nm grid, 2 TopMetal2 fill spacing markers
+   drc          open   fill off the 5 nm grid, 2 TopMetal2 fill spacing markers;
+                       passes on the GDS streamed again (below)
    corners      pass
    parasitics   pass
    slack        open   func setup -1.874 ns, func hold -0.305 ns, shift output
@@ -193,11 +196,16 @@ Every miss stands in ``signoff/pending`` with its figure.
   buffer and the line buffer SRAM's outputs over their capacitance limits.
   Global-route repair mended 22 slew and 13 capacitance violations; the rest
   come with detailed routing. Fix: in the ECO.
-- DRC: the fill of the stream-out stage is not snapped to the 5 nm grid
+- DRC: the fill of the stream-out stage was not snapped to the 5 nm grid
   (37,568 markers on five metals), and two TopMetal2 fill shapes near the
-  south-west corner pad stand under 3.0 um from TopMetal2. Fill density, fill
-  spacing to Activ and GatPoly and the bond pads' exit metal pass now. The
-  DRC deck also reports NW.b1 at the abutment of the tail SRAMs with the line
-  buffer and state SRAM, inside the macros, which sign-off leaves out as black
-  boxes. Fix: snap the fill to the grid and keep TopMetal2 fill clear of the
-  pad straps, then stream out again.
+  south-west corner stood under 3.0 um from TopMetal2. Fill density, fill
+  spacing to Activ and GatPoly and the bond pads' exit metal passed. The fill
+  is now snapped, with each clearance allowing for the move (commit 912b3d8).
+  Run 007's database was streamed out again with it, and ``signoff run
+  --only drc`` on that GDS passed every rule item: no marker in the main deck,
+  the density deck or the extra rules. Its only failure was the pending row for
+  DRC, which is removed since. LVS and the other layout checks were not run
+  again on the new GDS, which differs from the first one in its fill alone.
+  The wells deck reports NW.b1 (645 markers) inside the tail SRAMs and the
+  SRAMs that abut them; sign-off leaves those out as black boxes, and they
+  were not looked into.

@@ -112,3 +112,12 @@ stage did not produce the figure.
      - 0
      - 37,570 (fill off grid)
      - 794,616
+   * - 007
+     - DRC on run 007 streamed again, fill on the grid
+     - sign-off (drc)
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 794,616

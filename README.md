@@ -19,8 +19,9 @@ the committed files to a routed, sealed and filled GDS (run 007). The sign-off
 command's full run on that GDS ends SIGNOFF FAIL with 24 checks passing, LVS,
 equivalence, gate-level simulation, power and IR drop among them. Its
 RTL-against-netlist check passed every item and failed only on a stale row of
-`signoff/pending`, since removed. Timing, clocks, electrical limits and DRC
-(fill off the manufacturing grid) are open, each with its figure in
+`signoff/pending`, since removed. Its DRC found the fill off the
+manufacturing grid; streamed out again with the fill snapped, the GDS passes
+DRC. Timing, clocks and electrical limits are open, each with its figure in
 `signoff/pending`.
 
 ## Targets and results
@@ -61,14 +62,14 @@ Closed:
   ring and stream-out.
 - In run 007's sign-off: RTL against netlist, equivalence, gate-level
   simulation, LVS, crossings, routing, antenna, grid, power and IR drop on
-  both workloads.
+  both workloads, and DRC on the GDS streamed again with the fill on the grid.
 - The own checks all pass on run 007's database.
 
 Open:
 
 - Timing: func setup and hold, shift output setup at the group 3 chain ends,
-  capture hold at the inputs; clock port skew and slew; electrical limits;
-  fill off the manufacturing grid in DRC. Each stands in `signoff/pending` with its figure and cause, and
+  capture hold at the inputs; clock port skew and slew; electrical limits.
+  Each stands in `signoff/pending` with its figure and cause, and
   runs/007 gives the fixes planned for them.
 - The hand-off views (LEF, Liberty, SPEF) are not written by the flow yet.
 
