@@ -16,13 +16,16 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 # ----------------------------------------------------------------------------
 # Tester ports
 # ----------------------------------------------------------------------------
-# Inputs change 0 to 10 ns after the clk pin edge, and outputs are strobed
-# 10 ns before the next one. pix_clk is a plain input here.
+# Inputs change 5 to 15 ns after the clk pin edge, while clk is high: clear
+# of the rising edge, which reaches the pixel and half-rate domains late
+# through their test muxes, and of the falling edge at 20 ns, which opens the
+# lockup latches and clocks the pixel port's upper half in capture. Outputs
+# are strobed 10 ns before the next edge. pix_clk is a plain input here.
 set tester_inputs  [get_ports {pix_clk pix_data* pix_tag pix_valid out_ready rst_n}]
 set tester_outputs [get_ports {out_data* out_valid pix_ready irq}]
 
-set_input_delay -clock clk -max 10.0 $tester_inputs
-set_input_delay -clock clk -min 0.0  $tester_inputs
+set_input_delay -clock clk -max 15.0 $tester_inputs
+set_input_delay -clock clk -min 5.0  $tester_inputs
 
 set_output_delay -clock clk -max 10.0 $tester_outputs
 set_output_delay -clock clk -min 0.0  $tester_outputs

@@ -74,8 +74,8 @@ must be synchronized by the host.
 ================
 
 Test mode uses the tester clock on ``clk`` at 25 MHz (40 ns). The tester drives
-inputs 0 to 10 ns after the rising edge of ``clk`` and strobes outputs 10 ns
-before the next rising edge.
+inputs 5 to 15 ns after the rising edge of ``clk``, while ``clk`` is high, and
+strobes outputs 10 ns before the next rising edge.
 
 .. table:: Test mode pins
 

@@ -462,9 +462,12 @@ In test mode ``out_clk`` is the clock of shift group 2, the group of the
 output domain: it follows ``clk``, two stagger steps later while ``scan_en`` is
 1.
 
-The tester clock is 25 MHz (40 ns). The tester drives inputs 0 to 10 ns after
-the rising edge of ``clk`` and strobes outputs 10 ns before the next rising
-edge. In shift only ``out_data[7:0]`` are strobed, because ``out_valid``,
+The tester clock is 25 MHz (40 ns). The tester drives inputs 5 to 15 ns after
+the rising edge of ``clk``, while ``clk`` is high, and strobes outputs 10 ns
+before the next rising edge. The window keeps inputs clear of the rising edge,
+which reaches the pixel and half-rate domains late through their test clock
+muxes, and of the falling edge at 20 ns, which opens the scan-in lockup
+latches and, in capture, clocks the upper half of the pixel port. In shift only ``out_data[7:0]`` are strobed, because ``out_valid``,
 ``pix_ready`` and ``irq`` then follow the shifting flip-flops and carry no
 data. ``clk`` must be held low for one full period before and after every edge
 of ``scan_en``.

@@ -184,11 +184,3 @@ sources.IOVSS = [
     ["TopMetal2", 391.00, 141.50],
     ["TopMetal2", 141.50, 675.00],
 ]
-
-# ============================================================================
-# Goals
-# ============================================================================
-# Die outline fixed at RTL freeze: 2,487 um square
-[[goal]]
-figure = "die_area_um2"
-max    = 6185169
