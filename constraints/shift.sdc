@@ -40,3 +40,15 @@ if {[llength $scan_data_pins]} {
 # the shifting flops and are not strobed by the tester, as the specification
 # states for the test modes.
 set_false_path -to [get_ports {out_valid pix_ready irq}]
+
+# ----------------------------------------------------------------------------
+# Falling-edge chain head
+# ----------------------------------------------------------------------------
+# The pixel port's falling-edge flops head their chain right behind its
+# lockup latch. The latch opens at the falling edge of clk, and the head
+# takes the bit it passes at the same falling edge of its group clock, one to
+# three stagger steps later, so setup is checked on that edge and hold on the
+# edge before. scripts/scan_shift_sim checks every flop's value in every
+# shift cycle at the fast and slow corners.
+set_multicycle_path -setup 0 -from [get_cells u_core.u_scan_control.gen_chain*.u_lockup.u_cell] -fall_to [get_clocks clk]
+

@@ -8,8 +8,9 @@ Cottonwood-MRC design review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Findings 1 to 14 come from that review, findings 15
-to 19 from a second reading of the plan. Findings 1 to 7 are serious, as are 15
-to 17 and 19.
+to 19 from a second reading of the plan, and findings 20 to 22 from the
+sign-off run of the first frozen layout (run 007). Findings 1 to 7 are serious,
+as are 15 to 17, 19, 20 and 21.
 
 The table gives each finding's failing case, its fix and the test or run that
 covers it. The last column states whether that test exists in the project now and has
@@ -138,4 +139,22 @@ been run on the design; the runs are recorded in ``runs/``.
      - serious
      - A STATUS_READ word returns a status packet with the status, the enables and the dropped count.
      - Bench runs ``config`` and ``short_tall``.
+     - yes
+   * - 20
+     - Capture inputs race the late test clock: 83 inputs (``pix_data``, ``out_ready``) missed capture hold by up to 2.37 ns at slow, because the pixel and half-rate domains take ``clk`` through their test muxes 2 to 3 ns after the pin while inputs could change 0 ns after it.
+     - serious
+     - The tester applies inputs 5 to 15 ns after the ``clk`` edge in shift and capture, and the trees behind the test muxes are balanced to the core's within 1.2 ns.
+     - Capture and shift hold and setup at both corners in the sign-off run; the scan shift simulation driving inputs 5 to 15 ns after the edge.
+     - simulation only; sign-off run follows
+   * - 21
+     - Late groups miss the scan-out strobe: group 3's chain ends are clocked about 19.7 ns after the pin at slow and the 16 mA pad takes 4.9 ns into 10 pF, so ``out_data[6]`` missed the strobe by 1.35 ns.
+     - serious
+     - A retiming flop on the undelayed ``clk`` at every scan-out, beside the east pads; every chain is one flop longer.
+     - Shift output setup at the slow corner in the sign-off run; the scan shift simulation through the retiming flops.
+     - simulation only; sign-off run follows
+   * - 22
+     - Mixed-edge run inside chain 6 loses a capture: the falling-edge pixel capture flops followed a rising-edge flop, whose captured value was overwritten on the first unload edge before the falling flop sampled it.
+     - minor
+     - The falling-edge run heads chain 6 right after its lockup latch, never at the chain's end.
+     - The scan shift simulation's load, capture and unload, with a captured value checked at every flop of every chain.
      - yes

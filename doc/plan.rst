@@ -200,6 +200,16 @@ scan output k is ``out_data[k]``. The chains form four shift-clock groups of two
 chains; each group holds 25% of the scan flops (at most 27%) in its own region of
 the core.
 
+Every chain ends on a retiming flop on the undelayed clock, the branch that
+also clocks the lockup latches, placed beside the east pads. Group 3's chain
+ends are clocked about 20 ns after the ``clk`` pin at the slow corner, and the
+16 mA pad takes about 5 ns into 10 pF, so a chain end driving its pad directly
+would miss the strobe 30 ns after the edge. The retiming flop takes the chain
+end's bit on the next undelayed edge, so every scan output changes a few ns
+after the pin edge whatever its group. The twelve falling-edge pixel capture
+flops head their chain right after its lockup latch, so no rising-edge flop's
+captured value is overwritten before it is shifted out.
+
 In shift, group g is clocked g steps of a delay line after group 0. A step is 2.4
 to 2.6 ns at the fast corner and the group subtrees are matched within 0.2 ns, so
 the first flop of group g + 1 is clocked at least 2.0 ns after the last flop of
@@ -258,7 +268,7 @@ the east pads.
 The RTL is frozen at the commit that records run 007. The outline below is
 what 54% starting utilization gives for the frozen netlist, and the flow now
 uses it as a fixed outline (``frozen_outline`` in ``flow/settings.tcl``). The
-die area is a goal of the sign-off configuration.
+die area is a goal in the locked limits.
 
 .. table:: Outline at RTL freeze (synthesis and floorplan reports, run 007)
 
@@ -273,6 +283,20 @@ die area is a goal of the sign-off configuration.
    Starting utilization                   53.94%
    Die                                    2,487 x 2,487 um (6,185,169 um2)
    ====================================== =====================
+
+Changes to the RTL after the freeze are listed below, each with the report
+that called for it. They leave the outline unchanged.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Report that called for it
+     - Files
+   * - A retiming flop on the undelayed ``clk`` at every scan-out, behind an AND gate that holds it at 0 outside shift; each chain is one flop longer
+     - Sign-off run of run 007, shift mode, slow corner: ``out_data[6]`` output setup -1.354 ns, group 3 chain ends clocked 19.7 ns after the pin
+     - ``rtl/scan_control.sv``
 
 8. Power
 ========

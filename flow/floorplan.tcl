@@ -20,8 +20,14 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Run before the power grid exists, since scan_replace crashes on this kit
 # once the grid is built
+#
+# The scan-out retiming flops end their chains as plain flops on the
+# undelayed clock, so they are kept out of the replacement.
+set retime_cells [get_cells *u_retime]
+set_dont_touch $retime_cells
 set_dft_config -max_chains $scan_chain_count -clock_mixing clock_mix
 scan_replace
+unset_dont_touch $retime_cells
 
 # ----------------------------------------------------------------------------
 # Core size

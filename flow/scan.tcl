@@ -129,6 +129,21 @@ for {set g 1} {$g < $group_count} {incr g} {
 set group_enable(0) [[[lindex $stages(1) 0 1] findITerm A] getNet]
 
 # ----------------------------------------------------------------------------
+# Retiming flops
+# ----------------------------------------------------------------------------
+# The floorplan stage keeps them out of scan replacement. As scan flops
+# their D pins would fall under the shift-mode false path to scan flops' D
+# pins, and their clock would count in the shift edge spread.
+set retime_cells [dict create]
+for {set k 0} {$k < $scan_chain_count} {incr k} {
+    set retime($k) [find_cell "u_core.u_scan_control.gen_chain\[$k\].u_retime"]
+    if {[[$retime($k) getMaster] getName] ne "sg13g2_dfrbp_1"} {
+        error "scan: the retiming flop of chain $k is [[$retime($k) getMaster] getName], not sg13g2_dfrbp_1"
+    }
+    dict set retime_cells $retime($k) $k
+}
+
+# ----------------------------------------------------------------------------
 # Scan flops and their clock roots
 # ----------------------------------------------------------------------------
 # A clock pin is traced back to a group mux. The last gate met is the root
@@ -183,7 +198,7 @@ proc trace_clock {flop} {
 set clock_muxes {}
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match {sg13g2_sdf*} [[$inst getMaster] getName]]} {
+    if {[string match {sg13g2_sdf*} [[$inst getMaster] getName]] && ![dict exists $retime_cells $inst]} {
         lappend flops $inst
     }
 }
@@ -531,10 +546,12 @@ proc serpentine {flop_list from_top} {
     return [lmap row $rows {lindex $row 2}]
 }
 
-# Scan-in k comes from the lockup latch on pix_data[k], scan-out k goes to
-# the mux ahead of the out_data[k] pad
+# Scan-in k comes from the lockup latch on pix_data[k]. Scan-out k leaves
+# through the AND gate, the retiming flop and the mux ahead of the
+# out_data[k] pad.
 for {set k 0} {$k < $scan_chain_count} {incr k} {
     set latch($k) [find_cell "u_core.u_scan_control.gen_chain\[$k\].u_lockup.u_cell"]
+    set scan_gate($k) [find_cell "u_core.u_scan_control.gen_chain\[$k\].u_scan_gate"]
     set scan_mux($k) [find_cell "u_core.u_scan_control.gen_chain\[$k\].u_scan_mux"]
     set pad [source_cell [[$latch($k) findITerm D] getNet]]
     if {$pad eq "NULL" || [plain_name $pad] ne "u_pad_pix_data_$k"} {
@@ -547,8 +564,20 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
     if {"u_pad_out_data_$k" ni $pads} {
         error "scan: the scan-out mux of chain $k does not drive u_pad_out_data_$k"
     }
+
+    # Gate and retiming flop go west of the mux in its row, so that the
+    # retiming flop's output stays short; legalization follows repair
+    set mux_box [$scan_mux($k) getBBox]
+    set retime_x [expr {[$mux_box xMin] - [[$retime($k) getMaster] getWidth]}]
+    set gate_x   [expr {$retime_x - [[$scan_gate($k) getMaster] getWidth]}]
+    foreach inst [list $retime($k) $scan_gate($k)] x [list $retime_x $gate_x] {
+        $inst setOrient [$scan_mux($k) getOrient]
+        $inst setLocation $x [$mux_box yMin]
+        $inst setPlacementStatus PLACED
+    }
+
     set head_point($k) [center $latch($k)]
-    set tail_point($k) [center $scan_mux($k)]
+    set tail_point($k) [center $scan_gate($k)]
 }
 
 proc is_first_stage {flop} {
@@ -557,7 +586,7 @@ proc is_first_stage {flop} {
 }
 
 # A synchronizer's first stage must feed its second stage alone, so it
-# never ends a chain, where the scan-out mux would load it
+# never ends a chain, where the scan-out gate would load it
 proc end_on_later_stage {order k} {
     set last [expr {[llength $order] - 1}]
     while {$last >= 0 && [is_first_stage [lindex $order $last]]} {
@@ -570,18 +599,19 @@ proc end_on_later_stage {order k} {
     return [concat [lreplace $order $last $last] [list $flop]]
 }
 
-# The chain starts on a rising-edge flop. The lockup latch opens at the
-# falling edge, so a falling-edge flop behind it would take the next bit.
-#
-# Falling-edge flops form one run inside the chain. The rising-edge flop in
-# front of the run passes its new bit into the run at the falling edge of the
-# same cycle, so the chain shifts one cycle fewer than it has flops.
+# Falling-edge flops head the chain, right behind the lockup latch. The
+# latch is open while clk is low and shows the bit that the tester applied
+# after the rising edge, so the head takes that bit at its group's falling
+# edge. Behind a rising-edge flop the run would overwrite that flop's
+# captured value before sampling it on unload, and at the tail it would
+# launch about 2 ns before the retiming flop samples.
 #
 # Flops behind a second clock mux (clk_pixel, clk_half) hang off the end of
 # their group's tree and are clocked later than the rest of the group in
 # shift (0.7 ns for clk_pixel at the fast corner), so behind a rising-edge
 # flop of the group clock they miss hold. They follow the falling-edge run,
-# half a period away, or else head the chain behind the lockup latch.
+# half a period away, or else head the chain. The group's rising-edge flops
+# come last.
 proc chain_order {flop_list k} {
     set falling_run {}
     set late_run {}
@@ -604,23 +634,16 @@ proc chain_order {flop_list k} {
         error "scan: chain $k has fewer than two flops on its group clock"
     }
 
-    # Runs inside the chain, each either way round
-    set blocks {}
-    if {[llength $falling_run]} {
-        set falling_order [serpentine $falling_run 0]
-        set late_order [serpentine $late_run 0]
-        foreach first [list $falling_order [lreverse $falling_order]] {
-            foreach second [list $late_order [lreverse $late_order]] {
-                set block [concat $first $second]
-                lappend blocks [list $block [wire_length $block]]
-            }
+    # Heads, each run either way round
+    set falling_order [serpentine $falling_run 0]
+    set late_order [serpentine $late_run 0]
+    set heads {}
+    foreach first [list $falling_order [lreverse $falling_order]] {
+        foreach second [list $late_order [lreverse $late_order]] {
+            lappend heads [concat $first $second]
         }
     }
-    set heads {{}}
-    if {![llength $falling_run] && [llength $late_run]} {
-        set late_order [serpentine $late_run 0]
-        set heads [list $late_order [lreverse $late_order]]
-    }
+    set heads [lsort -unique $heads]
 
     set best {}
     set best_length 0
@@ -633,31 +656,6 @@ proc chain_order {flop_list k} {
                 set length [expr {[wire_length $chain]
                                   + [distance $::head_point($k) $::location([lindex $chain 0])]
                                   + [distance $::location([lindex $chain end]) $::tail_point($k)]}]
-
-                # The block goes between two rising-edge flops, never first or last
-                if {[llength $blocks]} {
-                    set best_extra {}
-                    foreach entry $blocks {
-                        lassign $entry block inner
-                        set first $::location([lindex $block 0])
-                        set last  $::location([lindex $block end])
-                        for {set i 1} {$i < [llength $chain]} {incr i} {
-                            set before $::location([lindex $chain [expr {$i - 1}]])
-                            set after  $::location([lindex $chain $i])
-                            set extra [expr {$inner + [distance $before $first] + [distance $last $after]
-                                             - [distance $before $after]}]
-                            if {$best_extra eq "" || $extra < $best_extra} {
-                                set best_extra $extra
-                                set best_block $block
-                                set best_place $i
-                            }
-                        }
-                    }
-                    set chain [concat [lrange $chain 0 [expr {$best_place - 1}]] $best_block \
-                                      [lrange $chain $best_place end]]
-                    set length [expr {$length + $best_extra}]
-                }
-
                 if {$best eq "" || $length < $best_length} {
                     set best $chain
                     set best_length $length
@@ -690,7 +688,7 @@ for {set g 0} {$g < $group_count} {incr g} {
     set half [expr {([llength $sorted] + 1) / 2}]
     set parts [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 
-    # Falling-edge flops and flops behind a clock mux need the run that
+    # Falling-edge flops and flops behind a clock mux need the head that
     # chain_order gives them, so they all go to the half where most of them lie
     set special {}
     set ordinary {}
@@ -762,9 +760,9 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
         set previous [output_net $flop Q "scan_link_[plain_name $flop]"]
     }
 
-    # The chain's last flop takes the tie's place on the scan-out mux
-    set tie_net [[$scan_mux($k) findITerm A1] getNet]
-    reconnect $scan_mux($k) A1 $previous
+    # The chain's last flop takes the tie's place on the scan-out gate
+    set tie_net [[$scan_gate($k) findITerm A] getNet]
+    reconnect $scan_gate($k) A $previous
     if {$tie_net ne "NULL"} {
         set tie [driver_of $tie_net]
         if {$tie ne "NULL" && [string match {sg13g2_tielo*} [[[$tie getInst] getMaster] getName]]
@@ -811,11 +809,16 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
     set previous $latch($k)
     set previous_edge latch
     set previous_mux NULL
-    set shifts($k) 0
+    set merged 0
     set falling_orders($k) {}
     set order 0
     foreach flop $chain($k) {
         incr linked
+        if {[dict exists $retime_cells $flop]} {
+            lappend failures "chain $k: retiming flop [plain_name $flop] is stitched into the chain"
+            set previous $flop
+            continue
+        }
         if {[source_cell [[$flop findITerm SCD] getNet]] ne $previous} {
             lappend failures "chain $k: [plain_name $flop] does not follow [plain_name $previous]"
         }
@@ -828,33 +831,55 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
         }
         if {$flop_falling} {
             lappend falling_orders($k) $order
-            if {$previous_edge eq "latch"} {
-                lappend failures "chain $k: starts on falling-edge flop [plain_name $flop]"
+            if {$previous_edge eq "rising"} {
+                lappend failures "chain $k: falling-edge flop [plain_name $flop] follows rising-edge flop [plain_name $previous]"
+                incr merged
+            }
+
+            # Group 0 falls together with the lockup latch opening, so its
+            # falling-edge head would race the latch
+            if {$g == 0 && $previous_edge eq "latch"} {
+                lappend failures "chain $k: falling-edge head [plain_name $flop] in group 0"
             }
         } elseif {$mux ne "NULL" && $previous_edge eq "rising" && $previous_mux ne $mux} {
             lappend failures "chain $k: [plain_name $flop], behind clock mux [plain_name $mux], follows rising-edge flop [plain_name $previous] of an earlier clock"
-        }
-
-        # A rising-edge flop and the falling-edge flop behind it are one stage
-        if {!($flop_falling && $previous_edge eq "rising")} {
-            incr shifts($k)
         }
         set previous $flop
         set previous_edge [expr {$flop_falling ? "falling" : "rising"}]
         set previous_mux $mux
         incr order
     }
-    if {[source_cell [[$scan_mux($k) findITerm A1] getNet]] ne $previous} {
-        lappend failures "chain $k: the last flop does not reach the scan-out mux"
-    }
     if {[is_first_stage $previous]} {
         lappend failures "chain $k: ends on synchronizer first stage [plain_name $previous]"
     }
-
-    # The falling edge of the last group comes after the tester strobe
     if {$previous_edge eq "falling"} {
         lappend failures "chain $k: ends on falling-edge flop [plain_name $previous]"
     }
+
+    # Tail: last flop, AND gate, retiming flop, scan-out mux
+    if {[source_cell [[$scan_gate($k) findITerm A] getNet]] ne $previous} {
+        lappend failures "chain $k: the last flop does not reach A of [plain_name $scan_gate($k)]"
+    }
+    if {[source_cell [[$retime($k) findITerm D] getNet]] ne $scan_gate($k)} {
+        lappend failures "chain $k: D of [plain_name $retime($k)] is not driven by [plain_name $scan_gate($k)]"
+    }
+    if {[source_cell [[$scan_mux($k) findITerm A1] getNet]] ne $retime($k)} {
+        lappend failures "chain $k: A1 of [plain_name $scan_mux($k)] is not driven by [plain_name $retime($k)]"
+    }
+    if {[source_cell [[$scan_gate($k) findITerm B] getNet]] ne [source_cell [[$scan_mux($k) findITerm S] getNet]]} {
+        lappend failures "chain $k: [plain_name $scan_gate($k)] and [plain_name $scan_mux($k)] are not on the same shift select"
+    }
+    if {[string match {sg13g2_sdf*} [[$retime($k) getMaster] getName]]} {
+        lappend failures "chain $k: retiming flop [plain_name $retime($k)] is a scan flop"
+    }
+    if {[source_cell [[$retime($k) findITerm CLK] getNet]] ne [source_cell [[$latch($k) findITerm GATE_N] getNet]]} {
+        lappend failures "chain $k: [plain_name $retime($k)] is not on the clock of the lockup latch"
+    }
+
+    # Shift cycles. A rising-edge flop and a falling-edge flop behind it
+    # would hold one bit, and the retiming flop adds a cycle to the unload.
+    set load($k) [expr {[llength $chain($k)] - $merged}]
+    set unload($k) [expr {$load($k) + 1}]
 }
 if {$linked != $flop_count} {
     lappend failures "$linked of $flop_count scan flops are on a chain"
@@ -887,15 +912,28 @@ for {set g 0} {$g < $group_count} {incr g} {
     }
 }
 lappend lines ""
-lappend lines "Chains, with the length of their links (um)"
-lappend lines [format "%-6s %6s %8s %8s %10s   %s" chain group flops shifts length "first and last flop"]
+lappend lines "Chains, with the length of their links from the lockup latch to the scan-out gate (um)"
+lappend lines [format "%-6s %6s %8s %8s %8s %10s   %s" chain group flops load unload length "first and last flop"]
 set lengths {}
 for {set k 0} {$k < $scan_chain_count} {incr k} {
     set count [llength $chain($k)]
     lappend lengths $count
-    lappend lines [format "%-6d %6d %8d %8d %10.0f   %s" $k [expr {$k / $chains_per_group}] $count $shifts($k) \
-        [wire_length $chain($k)] [plain_name [lindex $chain($k) 0]]]
-    lappend lines [format "%-6s %6s %8s %8s %10s   %s" "" "" "" "" "" [plain_name [lindex $chain($k) end]]]
+    set length [expr {[wire_length $chain($k)] + [distance [center $latch($k)] $location([lindex $chain($k) 0])]
+                      + [distance $location([lindex $chain($k) end]) [center $scan_gate($k)]]}]
+    lappend lines [format "%-6d %6d %8d %8d %8d %10.0f   %s" $k [expr {$k / $chains_per_group}] $count \
+        $load($k) $unload($k) $length [plain_name [lindex $chain($k) 0]]]
+    lappend lines [format "%-6s %6s %8s %8s %8s %10s   %s" "" "" "" "" "" "" [plain_name [lindex $chain($k) end]]]
+}
+
+lappend lines ""
+lappend lines "Scan-out cells, placed beside the out_data pad's mux (um from the mux)"
+lappend lines [format "%-6s %-48s %10s %10s" chain cell dx dy]
+for {set k 0} {$k < $scan_chain_count} {incr k} {
+    lassign [center $scan_mux($k)] mux_x mux_y
+    foreach inst [list $scan_gate($k) $retime($k)] {
+        lassign [center $inst] x y
+        lappend lines [format "%-6d %-48s %10.1f %10.1f" $k [plain_name $inst] [expr {$x - $mux_x}] [expr {$y - $mux_y}]]
+    }
 }
 
 lappend lines ""
@@ -910,6 +948,7 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
     lappend lines [format "%-6d %8d %8d %8d   %s" $k [llength $falling_orders($k)] $first \
         [lindex $falling_orders($k) end] $ahead]
 }
+# Every chain has one retiming flop, so the scan flops alone set the balance
 set chain_spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 if {$chain_spread > 1} {
     lappend failures "chain lengths differ by $chain_spread flops ([join $lengths {, }])"
@@ -944,26 +983,38 @@ foreach failure $failures {
 close $report
 
 proc write_chains {path} {
-    global scan_chain_count chain chains_per_group falling shifts
+    global scan_chain_count chain chains_per_group falling load unload latch retime
     set out [open $path w]
-    puts $out "# Chain k shifts in at pix_data\[k\] and out at out_data\[k\], order 0 first."
-    puts $out "# The edge is that of the flop's clock pin in shift. A bit passes a rising-edge"
-    puts $out "# flop and the falling-edge flop behind it in one shift cycle, so a chain takes"
-    puts $out "# one shift cycle fewer than its flops for each such pair."
+    puts $out "# Chain k shifts in at pix_data\[k\] and out at out_data\[k\]. It is listed from"
+    puts $out "# its lockup latch through its scan flops, order 0 first, to its retiming flop."
+    puts $out "# The edge is that of the clock pin in shift. The latch is open while clk is"
+    puts $out "# low, and the latch and the retiming flop are on the undelayed clk."
     puts $out "#"
-    puts $out [format "# %-5s %6s %6s" chain flops shifts]
+    puts $out "# A chain of N scan flops loads in N shift cycles. A rising-edge head takes the"
+    puts $out "# bit applied in the cycle before, the first one in the cycle that raises"
+    puts $out "# scan_en. A falling-edge head takes the bit applied in the same cycle, so that"
+    puts $out "# chain's bits come one cycle later: the bit of the scan_en cycle is not taken"
+    puts $out "# and the bit of the last shift cycle is. The unload takes N + 1 strobes: the"
+    puts $out "# scan_en cycle shows the retiming flop, which holds 0 after capture, and shift"
+    puts $out "# cycle c shows the flop at order N - c. A bit applied at pix_data\[k\] thus"
+    puts $out "# reaches out_data\[k\] N + 1 shift cycles later."
+    puts $out "#"
+    puts $out [format "# %-5s %6s %6s %6s" chain flops load unload]
     for {set k 0} {$k < $scan_chain_count} {incr k} {
-        puts $out [format "# %-5d %6d %6d" $k [llength $chain($k)] $shifts($k)]
+        puts $out [format "# %-5d %6d %6d %6d" $k [llength $chain($k)] $load($k) $unload($k)]
     }
     puts $out "#"
     puts $out [format "# %-5s %6s %6s  %-72s %s" chain group order instance edge]
     for {set k 0} {$k < $scan_chain_count} {incr k} {
+        set group [expr {$k / $chains_per_group}]
+        puts $out [format "  %-5d %6s %6s  %-72s %s" $k - latch [plain_name $latch($k)] low]
         set order 0
         foreach flop $chain($k) {
             set edge [expr {$falling($flop) ? "falling" : "rising"}]
-            puts $out [format "  %-5d %6d %6d  %-72s %s" $k [expr {$k / $chains_per_group}] $order [plain_name $flop] $edge]
+            puts $out [format "  %-5d %6d %6d  %-72s %s" $k $group $order [plain_name $flop] $edge]
             incr order
         }
+        puts $out [format "  %-5d %6s %6s  %-72s %s" $k - retime [plain_name $retime($k)] rising]
     }
     close $out
 }

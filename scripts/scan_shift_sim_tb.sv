@@ -39,29 +39,52 @@ module scan_shift_sim_tb;
 
   logic capture_window = 1'b0;
 
-  // Chain table and the edge of every flop, from the chain list
+  // Chain table, flop names and edges, from the chain list
   `include "scan_shift_sim_chains.svh"
 
-  logic chain_model [FLOPS];
-  logic captured    [FLOPS];
-  int   compared    [CHAINS];
-  int   mismatches  [CHAINS];
-  int   errors      = 0;
-  int   strobes     = 0;
+  logic chain_model     [FLOPS];
+  logic retime_model    [CHAINS];
+  logic flop_q          [FLOPS];
+  logic retime_q        [CHAINS];
+  logic capture_d       [FLOPS];
+  logic captured        [FLOPS];
+  logic retime_captured [CHAINS];
 
-  // D of every flop at its own clock edge in the capture cycle
+  int   compared        [CHAINS];
+  int   mismatches      [CHAINS];
+  int   flop_checks     [CHAINS];
+  int   flop_mismatches [CHAINS];
+  int   unload_strobes  [CHAINS];
+  int   unload_misses   [CHAINS];
+  int   unload_unknown  [CHAINS];
+  int   errors          = 0;
+  int   shift_count     = 0;
+  bit   loading         = 1'b0;
+  bit   unloading       = 1'b0;
+
+  // Q of every flop (task read_flops) and D at its own edge in capture
   `include "scan_shift_sim_probes.svh"
+
+  task automatic report_error(input string text);
+    errors++;
+    if (errors <= 20) begin
+      $display("scan_shift_sim: %s", text);
+    end
+  endtask
 
   // ==========================================================================
   // Chain model
   // ==========================================================================
   // Rising-edge stages move at the clk rise and falling-edge stages at the
-  // fall, each from its predecessor. A falling-edge stage behind a rising-edge
-  // one therefore takes the bit that stage took at the rise of the cycle.
-  // Stage 0 takes the lockup latch, which shows pix_data while clk is low and
-  // holds it from the rise.
+  // fall, each from its predecessor. Stage 0 takes the lockup latch, which
+  // is open while clk is low, so a rising-edge head takes the bit of the
+  // cycle before and a falling-edge head the bit of the same cycle. The
+  // retiming flop takes the last stage at the rise, ahead of the groups.
   task automatic model_edge(input bit fall);
     for (int k = 0; k < CHAINS; k++) begin
+      if (!fall) begin
+        retime_model[k] = chain_model[chain_start[k] + chain_length[k] - 1];
+      end
       for (int p = chain_length[k] - 1; p >= 0; p--) begin
         int i;
         i = chain_start[k] + p;
@@ -72,66 +95,137 @@ module scan_shift_sim_tb;
     end
   endtask
 
-  // The tester strobes out_data 10 ns before the next rise; model bits that
-  // are still unknown (not yet loaded, or captured from an unknown D) are
-  // not compared
-  task automatic strobe;
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  // out_data against the model's retiming flop at the strobe. Bits still
+  // unknown in the model are not compared.
+  task automatic check_scan_out;
     for (int k = 0; k < CHAINS; k++) begin
-      logic expected;
-      expected = chain_model[chain_start[k] + chain_length[k] - 1];
-      if (expected !== 1'bx) begin
+      if (retime_model[k] !== 1'bx) begin
         compared[k]++;
-        if (out_data[k] !== expected) begin
+        if (out_data[k] !== retime_model[k]) begin
           mismatches[k]++;
-          errors++;
-          if (errors <= 20) begin
-            $display("scan_shift_sim: chain %0d strobe %0d at %0t ns: out_data %b, expected %b",
-                     k, strobes, $time, out_data[k], expected);
-          end
+          report_error($sformatf("chain %0d shift cycle %0d at %0t: out_data %b, expected %b",
+                          k, shift_count, $time, out_data[k], retime_model[k]));
         end
       end
     end
-    strobes++;
+  endtask
+
+  // Every flop's Q against its model bit, just ahead of the next rise. At
+  // the slow corner the last group's falling edge comes after the strobe.
+  task automatic check_flops;
+    read_flops();
+    for (int k = 0; k < CHAINS; k++) begin
+      int unknown;
+      unknown = 0;
+      for (int p = 0; p < chain_length[k]; p++) begin
+        int i;
+        i = chain_start[k] + p;
+        if (chain_model[i] === 1'bx) begin
+          unknown++;
+        end else begin
+          flop_checks[k]++;
+          if (flop_q[i] !== chain_model[i]) begin
+            flop_mismatches[k]++;
+            report_error($sformatf("chain %0d shift cycle %0d: %s (order %0d) holds %b, expected %b",
+                            k, shift_count, flop_name[i], p, flop_q[i], chain_model[i]));
+          end
+        end
+      end
+
+      // The chain is full after exactly its load count
+      if (loading && shift_count == chain_load[k] && unknown != 0) begin
+        report_error($sformatf("chain %0d: %0d flops still unknown after %0d shift cycles",
+                        k, unknown, shift_count));
+      end
+      if (loading && shift_count == chain_load[k] - 1 && unknown == 0) begin
+        report_error($sformatf("chain %0d: full after %0d shift cycles, %0d stated", k, shift_count, chain_load[k]));
+      end
+    end
+  endtask
+
+  // After capture, the scan_en cycle shows the retiming flop and shift cycle
+  // c the flop at order N - c, each with the value it held after capture
+  task automatic check_unload;
+    for (int k = 0; k < CHAINS; k++) begin
+      logic  expected;
+      string source;
+      if (shift_count > chain_length[k]) begin
+        continue;
+      end
+      if (shift_count == 0) begin
+        expected = retime_captured[k];
+        source   = "the retiming flop";
+      end else begin
+        int i;
+        i = chain_start[k] + chain_length[k] - shift_count;
+        expected = captured[i];
+        source   = $sformatf("%s (order %0d)", flop_name[i], chain_length[k] - shift_count);
+      end
+      unload_strobes[k]++;
+      if (expected === 1'bx) begin
+        unload_unknown[k]++;
+      end
+      if (out_data[k] !== expected) begin
+        unload_misses[k]++;
+        report_error($sformatf("chain %0d unload cycle %0d: out_data %b, %s captured %b",
+                        k, shift_count, out_data[k], source, expected));
+      end
+    end
+  endtask
+
+  task automatic strobe;
+    check_scan_out();
+    if (unloading) begin
+      check_unload();
+    end
   endtask
 
   // ==========================================================================
   // Tester cycles (40 ns)
   // ==========================================================================
-  task automatic drive_scan_inputs;
-    pix_data[7:0] = $urandom;
-  endtask
-
-  // Rise at 0, new scan inputs at 5, fall at 20, strobe at 30
+  // Scan inputs change 5 to 15 ns after the rise; the offset steps through
+  // that window from cycle to cycle
   task automatic shift_cycle;
+    int offset;
+    offset = 5 + shift_count % 11;
+    shift_count++;
     clk = 1'b1;
     model_edge(1'b0);
-    #5;
-    drive_scan_inputs();
-    #15;
+    #(offset);
+    pix_data[7:0] = $urandom;
+    #(20 - offset);
     clk = 1'b0;
     model_edge(1'b1);
     #10;
     strobe();
-    #10;
+    #9.5;
+    check_flops();
+    #0.5;
   endtask
 
   // clk stays low for a full period before and after every scan_en edge
   task automatic change_scan_enable(input logic value);
     #40;
     scan_en = value;
-    drive_scan_inputs();
+    pix_data[7:0] = $urandom;
+    shift_count = 0;
     #30;
     if (value) begin
       strobe();
+      check_flops();
     end
     #10;
   endtask
 
   // One capture pulse with scan_en low; falling-edge flops take D at the fall
   task automatic capture_cycle;
-    int changed;
+    int changed_total;
+    read_flops();
     for (int i = 0; i < FLOPS; i++) begin
-      captured[i] = chain_model[i];
+      capture_d[i] = flop_q[i];
     end
     capture_window = 1'b1;
     clk = 1'b1;
@@ -139,26 +233,58 @@ module scan_shift_sim_tb;
     clk = 1'b0;
     #20;
     capture_window = 1'b0;
-    changed = 0;
-    for (int i = 0; i < FLOPS; i++) begin
-      if (captured[i] !== chain_model[i]) begin
-        changed++;
+    read_flops();
+
+    changed_total = 0;
+    for (int k = 0; k < CHAINS; k++) begin
+      int changed;
+      int unknown;
+      int missed;
+      changed = 0;
+      unknown = 0;
+      missed  = 0;
+      for (int p = 0; p < chain_length[k]; p++) begin
+        int i;
+        i = chain_start[k] + p;
+        captured[i] = flop_q[i];
+        if (captured[i] !== chain_model[i]) begin
+          changed++;
+        end
+        if (captured[i] === 1'bx) begin
+          unknown++;
+        end
+        if (captured[i] !== capture_d[i]) begin
+          missed++;
+          report_error($sformatf("chain %0d: %s holds %b after capture, its D was %b",
+                          k, flop_name[i], captured[i], capture_d[i]));
+        end
+        chain_model[i] = captured[i];
       end
-      chain_model[i] = captured[i];
+
+      // The AND gate holds the retiming flop's D at 0 outside shift
+      retime_captured[k] = retime_q[k];
+      retime_model[k]    = retime_q[k];
+      if (retime_q[k] !== 1'b0) begin
+        report_error($sformatf("chain %0d: the retiming flop holds %b after capture, not 0", k, retime_q[k]));
+      end
+      changed_total += changed;
+      $display("scan_shift_sim: capture chain %0d: %0d flops, %0d changed, %0d unknown, %0d did not take D",
+               k, chain_length[k], changed, unknown, missed);
     end
-    $display("scan_shift_sim: capture changed %0d of %0d flops", changed, FLOPS);
-    if (changed == 0) begin
-      $display("scan_shift_sim: the capture cycle changed no flop");
-      errors++;
+    if (changed_total == 0) begin
+      report_error("the capture cycle changed no flop");
     end
   endtask
 
   task automatic report_phase(input string phase);
     for (int k = 0; k < CHAINS; k++) begin
-      $display("scan_shift_sim: %-7s chain %0d: %0d flops, %0d shifts, %0d bits compared, %0d mismatches",
-               phase, k, chain_length[k], chain_shifts[k], compared[k], mismatches[k]);
-      compared[k]   = 0;
-      mismatches[k] = 0;
+      $display("scan_shift_sim: %-7s chain %0d: %0d flops, load %0d, unload %0d, %0d bits compared, %0d mismatches, %0d flop bits checked, %0d flop mismatches",
+               phase, k, chain_length[k], chain_load[k], chain_unload[k], compared[k], mismatches[k],
+               flop_checks[k], flop_mismatches[k]);
+      compared[k]        = 0;
+      mismatches[k]      = 0;
+      flop_checks[k]     = 0;
+      flop_mismatches[k] = 0;
     end
   endtask
 
@@ -177,8 +303,14 @@ module scan_shift_sim_tb;
       chain_model[i] = 1'bx;
     end
     for (int k = 0; k < CHAINS; k++) begin
-      compared[k]   = 0;
-      mismatches[k] = 0;
+      retime_model[k]    = 1'bx;
+      compared[k]        = 0;
+      mismatches[k]      = 0;
+      flop_checks[k]     = 0;
+      flop_mismatches[k] = 0;
+      unload_strobes[k]  = 0;
+      unload_misses[k]   = 0;
+      unload_unknown[k]  = 0;
     end
 
     // Reset in test mode, with clk low
@@ -186,30 +318,40 @@ module scan_shift_sim_tb;
     rst_n = 1'b1;
     #100;
 
-    // Shift through: load, then push the load out with a second pattern
+    // Load, then push the load out with a second pattern
+    loading = 1'b1;
     change_scan_enable(1'b1);
     repeat (2 * LONGEST + 2) begin
       shift_cycle();
     end
+    loading = 1'b0;
 
-    // The first bit reaches out_data after exactly the chain's shift count
+    // The first known bit reaches out_data after the chain's unload count
     for (int k = 0; k < CHAINS; k++) begin
-      if (compared[k] != 2 * LONGEST + 3 - chain_shifts[k]) begin
-        $display("scan_shift_sim: chain %0d compared %0d bits in the shift-through, %0d expected for %0d shifts",
-                 k, compared[k], 2 * LONGEST + 3 - chain_shifts[k], chain_shifts[k]);
-        errors++;
+      if (compared[k] != 2 * LONGEST + 3 - chain_unload[k]) begin
+        report_error($sformatf("chain %0d compared %0d bits in the shift-through, %0d expected for an unload of %0d",
+                        k, compared[k], 2 * LONGEST + 3 - chain_unload[k], chain_unload[k]));
       end
     end
     report_phase("shift");
 
-    // Capture, then unload against the captured D values
+    // Capture, then unload against the values read after capture
     change_scan_enable(1'b0);
     capture_cycle();
+    unloading = 1'b1;
     change_scan_enable(1'b1);
-    repeat (LONGEST + 2) begin
+    repeat (LONGEST + 1) begin
       shift_cycle();
     end
+    unloading = 1'b0;
     report_phase("unload");
+    for (int k = 0; k < CHAINS; k++) begin
+      $display("scan_shift_sim: unload  chain %0d: %0d captured values strobed, %0d unknown, %0d capture mismatches",
+               k, unload_strobes[k], unload_unknown[k], unload_misses[k]);
+      if (unload_strobes[k] != chain_length[k] + 1) begin
+        report_error($sformatf("chain %0d: %0d of %0d captured values strobed", k, unload_strobes[k], chain_length[k] + 1));
+      end
+    end
 
     if (errors == 0) begin
       $display("SCAN SHIFT PASS");

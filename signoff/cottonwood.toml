@@ -62,22 +62,13 @@ sdc  = ["constraints/capture.sdc"]
 name   = ["u_core.u_scan_control.gen_chain*.u_lockup.u_cell"]
 reason = "scan-in lockup latches on the undelayed clock ahead of the staggered group subtrees"
 
-# The last flop of each chain drives its scan output through the scan-out
-# mux. The four groups are clocked a stagger step apart in shift, so their
-# chain ends are too; the list is that of the frozen layout's chains
-# (build/flow/scan_chains.txt), 2g and 2g + 1 in group g.
+# Every chain ends on a retiming flop on the same undelayed clock, beside
+# the east pads, which drives its scan output through the scan-out mux. The
+# four groups' registers are clocked a stagger step apart in shift, so these
+# flops lie up to three steps from the mean arrival of the tester clock.
 [[timing.offset]]
-name   = [
-    "u_core.u_mask_buffer.captured[0][49]$_DFF_P_",
-    "u_core.u_mask_buffer.captured[3][60]$_DFF_P_",
-    "u_core.u_mq_coder.u_context_state.wmask[5]$_SDFF_PP1_",
-    "u_core.u_mq_coder.u_code_register.code_candidate[25]$_DFF_PN0_",
-    "u_core.u_segmenter.u_classifier.g_luma[2].u_luma.level1[81]$_SDFF_PP1_",
-    "u_core.u_segmenter.u_classifier.g_luma[2].u_luma.green[5]$_SDFF_PP1_",
-    "u_core.input_read_word[9]$_DFFE_PP_",
-    "u_core.u_segmenter.u_colors.g_divider[2].u_divider.quotient[6]$_DFFE_PP_",
-]
-reason = "scan chain ends of the four shift groups, clocked a stagger step apart by design"
+name   = ["u_core.u_scan_control.gen_chain*.u_retime"]
+reason = "scan-out retiming flops on the undelayed clock, apart from the staggered group subtrees by design"
 
 [[timing.macro_pin]]
 name   = ["u_pad_irq/pad", "u_pad_pix_ready/pad", "u_pad_out_clk/pad", "u_pad_out_data_*/pad", "u_pad_out_valid/pad"]
