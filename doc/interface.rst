@@ -444,33 +444,88 @@ every flip-flop is clocked from ``clk``, the reset synchronizers are bypassed so
 ``rst_n`` drives every reset directly, and the SRAM clocks are off while
 ``scan_en`` is 1.
 
-Full scan uses eight chains of equal length (within one flip-flop). Chain k takes
-its scan input from ``pix_data[k]`` and drives ``out_data[k]`` while
-``test_mode`` and ``scan_en`` are both 1. The chains form four shift-clock
-groups of two chains (chains 2g and 2g + 1 in group g). In shift, group g is
-clocked g delay steps of 2.4 to 2.6 ns (fast corner) after group 0, so no 2 ns
-window holds the edges of more than one group.
+11.1 Scan chains
+----------------
 
-The twelve flip-flops that take ``pix_data[11:0]`` on the falling edge of
-``pix_clk`` also shift on the falling edge. They form one run inside a chain,
-behind a rising-edge flip-flop that passes each bit into the run in the same
-cycle, so that chain needs one shift cycle fewer than it has flip-flops. The
-chain list of a layout (``scan_chains.txt``) gives every chain's flip-flops in
-order and its count of shift cycles.
+Full scan uses eight chains of equal length (within one flip-flop). Chain k
+takes its scan input from ``pix_data[k]`` through a negative-level lockup latch
+on ``clk`` and drives ``out_data[k]`` while ``test_mode`` and ``scan_en`` are
+both 1. The chains form four shift-clock groups of two chains (chains 2g and
+2g + 1 in group g). In shift, group g is clocked g delay steps of 2.4 to 2.6 ns
+(fast corner) after group 0, so no 2 ns window holds the edges of more than one
+group. The whole stagger is about 18 to 20 ns at the slow corner.
+
+Every chain ends on a retiming flip-flop on the undelayed ``clk``, so every
+scan output changes a few ns after the rising edge of ``clk`` whatever its
+group. The retiming flip-flop holds 0 outside shift. The twelve flip-flops that
+take ``pix_data[11:0]`` on the falling edge of ``pix_clk`` also shift on the
+falling edge, and they head their chain right behind its lockup latch.
+
+A chain of N scan flip-flops loads in N shift cycles and is N + 1 stages long
+with its retiming flip-flop:
+
+* A rising-edge head takes the bit applied in the cycle before. The bit applied
+  in the cycle that raises ``scan_en`` is the first one taken.
+* A falling-edge head takes the bit applied in the same cycle, so that chain's
+  bits come one cycle later. The bit of the ``scan_en`` cycle is not taken, and
+  the bit of the last shift cycle is.
+* On unload, the strobe in the cycle that raises ``scan_en`` shows the retiming
+  flip-flop, which holds 0 after capture, and the strobe in shift cycle c shows
+  the flip-flop at order N - c. A bit applied at ``pix_data[k]`` reaches
+  ``out_data[k]`` N + 1 shift cycles later.
+
+The chain list of a layout (``scan_chains.txt``, and the chain and group list
+generated from it) gives every chain's lockup latch, its flip-flops in shift
+order, its retiming flip-flop and its load and unload counts.
 
 In test mode ``out_clk`` is the clock of shift group 2, the group of the
 output domain: it follows ``clk``, two stagger steps later while ``scan_en`` is
 1.
 
-The tester clock is 25 MHz (40 ns). The tester drives inputs 5 to 15 ns after
-the rising edge of ``clk``, while ``clk`` is high, and strobes outputs 10 ns
-before the next rising edge. The window keeps inputs clear of the rising edge,
-which reaches the pixel and half-rate domains late through their test clock
-muxes, and of the falling edge at 20 ns, which opens the scan-in lockup
-latches and, in capture, clocks the upper half of the pixel port. In shift only ``out_data[7:0]`` are strobed, because ``out_valid``,
-``pix_ready`` and ``irq`` then follow the shifting flip-flops and carry no
-data. ``clk`` must be held low for one full period before and after every edge
-of ``scan_en``.
+11.2 Tester timing
+------------------
+
+The tester's timing is given below against the ``clk`` pin. Inputs must change
+while ``clk`` is high, clear of the rising edge, which reaches the pixel and
+half-rate domains late through their test clock muxes, and of the falling edge
+at 20 ns, which opens the scan-in lockup latches and, in capture, clocks the
+upper half of the pixel port.
+
+.. table:: Tester timing in shift and capture
+
+   ============================== ==================================
+   Item                           Value
+   ============================== ==================================
+   ``clk`` period                 40 ns (25 MHz), 50% duty cycle
+   Inputs applied                 5 to 15 ns after the rising edge
+   Outputs strobed                10 ns before the next rising edge
+   Strobed in shift               ``out_data[7:0]`` only
+   Strobed in capture             every output
+   ``clk`` held low               one full period before and after
+                                  every edge of ``scan_en``
+   ============================== ==================================
+
+In shift ``out_valid``, ``pix_ready`` and ``irq`` follow the shifting
+flip-flops and carry no data, so they are not strobed.
+
+11.3 Test sequence
+------------------
+
+Test mode is entered and left with ``clk`` and ``pix_clk`` stopped low:
+``test_mode`` changes, and ``clk`` starts one period later. ``pix_clk`` stays
+stopped for the whole test. ``rst_n`` is a tester input in test mode and clears
+every flip-flop at once while it is 0. It must be 1 for the whole of every
+shift, or the chains are cleared. A pattern runs as follows:
+
+1. With ``clk`` low, ``scan_en`` rises, and ``clk`` stays low for one more
+   period (the dead cycle).
+2. Load: one shift cycle per flip-flop of the longest chain, while the
+   previous pattern's captured values are unloaded.
+3. ``clk`` stays low for one period, ``scan_en`` falls, and ``clk`` stays low
+   for one more period.
+4. Capture: one ``clk`` cycle with ``scan_en`` at 0. Rising-edge flip-flops
+   capture on its rising edge and the falling-edge pixel flip-flops at 20 ns.
+5. Steps 1 and 2 follow with the next pattern.
 
 12. Order of requests on shared resources
 =========================================
