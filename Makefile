@@ -169,7 +169,7 @@ test-scripts:
 	tests/scripts/check_shift_enable_bad_input.sh $(FLOW)/scan.odb
 
 ci: test-model test-unit signoff-function flow-ci scan check-shift-enable signoff-early \
-    test-scripts
+    test-scripts test-scan-doc
 
 clean-flow:
 	rm -rf $(FLOW)/*.stamp $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.v $(FLOW)/*.rpt \

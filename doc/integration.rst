@@ -1,14 +1,17 @@
 .. ============================================================================
-.. integration.rst  Notes for board and chip integration
+.. integration.rst  Notes for board, test and chip integration
 .. ============================================================================
 
 =================================
 Cottonwood-MRC integration notes
 =================================
 
-Cottonwood-MRC is delivered as a complete chip: a square die with 13 pads on
-each side, seal ring and fill. This document gives what a board or package
-designer and a test engineer need beyond the interface specification.
+Cottonwood-MRC is delivered as a complete chip: a 2,487 um square die in IHP
+SG13G2 with 13 pads on each side, seal ring and fill, which sign-off takes flat
+as the single level ``cottonwood``. These notes give what a board or package
+designer, a test engineer and a chip integrator need beyond the interface
+specification. Figures measured on a layout name their run. Run 007 built the
+frozen RTL to GDS, and its figures will be replaced by those of later runs.
 
 1. Pinout
 =========
@@ -37,31 +40,129 @@ and south sides.
    13    pix_data[7]  iovdd        out_data[7]  iovdd
    ===== ============ ============ ============ =============
 
-Every side has at least one core supply pair. The five ``vdd`` and five ``vss``
-pads feed the core ring and nothing else; the ``iovdd`` and ``iovss`` pads feed
-the pad ring.
+The pinout document (Cottonwood-MRC pinout, section 1) is generated from the
+final layout and gives the centre of every bond pad, its pad cell and the use of
+its pin in each mode. Its generator stops wherever the layout departs from the
+table above.
 
-2. Pads and board loads
-=======================
+2. Die and bond pads
+====================
 
-.. table:: Pad cells
+The die is 2,487 um square (6,185,169 um2). The outline was frozen with the
+RTL, and the locked limits cap the die area at that value. The ring is built
+inwards from the die edge as the table below gives it.
+
+.. table:: Die and ring (floorplan settings and report, run 007)
+
+   ================================ ==========================================
+   Item                             Value
+   ================================ ==========================================
+   Die                              2,487 x 2,487 um
+   Pad cells                        80 x 180 um, outer edge 140 um from the
+                                    die edge
+   Corner cells                     180 x 180 um
+   Pads per side                    13, at a pitch of 142.08 um
+   Bond pad                         70 um square, Metal3 to TopMetal2
+   Bond pad place                   7 um outside the outer edge of its pad
+                                    cell, centred on the cell (98 um from the
+                                    die edge to its centre)
+   Gap between pad cells and core   40 um on the west and east sides, 156.28
+                                    um on the north and south sides, holding
+                                    the core supply ring
+   Core                             1,766.88 x 1,534.68 um, lower left corner
+                                    at (360.00, 476.28)
+   ================================ ==========================================
+
+Every bond pad is joined to its pad cell on each of its metals across the 7 um
+gap. The abstract LEF of the hand-off (section 8) gives the bond pads as pins on
+TopMetal2. The seal ring and the metal, Activ and GatPoly fill are in the GDS
+(run 007).
+
+3. Supplies
+===========
+
+The chip has five pads each of ``vdd``, ``vss``, ``iovdd`` and ``iovss``. The
+pad cells are listed below.
+
+.. table:: Supply pads
+
+   ======== ===================== ======== ==================
+   Pin      Pad cell              Voltage  Feeds
+   ======== ===================== ======== ==================
+   vdd      sg13g2_IOPadVdd       1.2 V    core supply ring
+   vss      sg13g2_IOPadVss       0 V      core supply ring
+   iovdd    sg13g2_IOPadIOVdd     3.3 V    pad ring
+   iovss    sg13g2_IOPadIOVss     0 V      pad ring
+   ======== ===================== ======== ==================
+
+The core ring on TopMetal1 and TopMetal2 is fed only by the ``vdd`` and ``vss``
+pads, which stand in five pairs: one on the west, north and east sides and two
+on the south side. The pad ring's supplies join by abutment inside the pad cells
+and enter at the ``iovdd`` and ``iovss`` pads on the west, north and south
+sides.
+
+Power and static IR drop were measured by the sign-off command on two workloads
+of run 007 at the typical corner: the halftone page at 120 MHz, and scan shift
+with random chain data at the tester's 40 ns clock. The IR check feeds the core
+rails at the ten core supply pads alone, and its limit is 1.6% per rail (2% at
+1.25 times the heavier workload's power). Core current is the power over 1.2 V,
+and the current per pad pair assumes that the five pairs share it evenly.
+
+.. table:: Power, current and static drop (sign-off power and IR runs, run 007)
+
+   ================= ========= ============ ============== ======= =======
+   Workload          Power     Core current Per core pair  Drop    Drop
+                                                           on VDD  on VSS
+   ================= ========= ============ ============== ======= =======
+   halftone page     73.83 mW  61.5 mA      12.3 mA        0.65%   0.81%
+   scan shift        27.56 mW  23.0 mA      4.59 mA        0.190%  0.237%
+   ================= ========= ============ ============== ======= =======
+
+The pad ring's own supply current was not measured, since the IR check leaves
+out the pads' own current.
+
+4. Board loads and pin timing
+=============================
+
+The signal pins use the pad cells below, and all of them are 3.3 V CMOS.
+
+.. table:: Signal pad cells
 
    ================ ========================== ==================
    Pins             Cell                       Note
    ================ ========================== ==================
    inputs           sg13g2_IOPadIn             3.3 V input
    outputs          sg13g2_IOPadOut16mA        16 mA push-pull
-   core supply      sg13g2_IOPadVdd, IOPadVss  1.2 V core
-   I/O supply       sg13g2_IOPadIOVdd, IOVss   3.3 V pad ring
    ================ ========================== ==================
 
-Timing is specified with any board load from 0 to 10 pF on each output pin, and
-with the inputs driven by a 16 mA output pad of the same kind. ``out_clk`` and
-the data it clocks should still be routed with matched lengths, because the
-output hold budget is held against the clock at the pin.
+Timing is specified with any board load from 0 to 10 pF on each output pin
+separately, ``out_clk`` included, and with the inputs driven by a 16 mA output
+pad of the same kind. ``out_clk`` and the data it clocks must still be routed
+with matched lengths, because output hold is held against the clock at the pin
+and any board skew between them comes out of that margin. The project's output
+check gave +0.292 ns of hold at the fast corner with 10 pF on ``out_clk`` and
+none on the data, and +1.463 ns of setup at the slow corner with the loads the
+other way round (run 007, wires estimated from placement).
 
-3. Clocks and reset
-===================
+The port timing is summarized below. The interface specification (sections 2.3,
+8 and 11.2) is the authority for every figure.
+
+.. table:: Pin timing summary
+
+   ===================== ===================== ==================================
+   Pins                  Against               Window
+   ===================== ===================== ==================================
+   pix_data[11:0]        pix_clk, both edges   input changes 0 to 4.5 ns after
+   pix_valid, pix_tag    pix_clk rise          input changes 0 to 4.5 ns after
+   pix_ready             pix_clk rise          output valid 0 to 9.0 ns after
+   out_data, out_valid   out_clk rise          output valid 0 to 7.5 ns after
+   out_ready             out_clk rise          input changes 0 to 7.5 ns after
+   test inputs           clk rise, 40 ns       applied 5 to 15 ns after
+   test outputs          clk rise, 40 ns       strobed 10 ns before the next rise
+   ===================== ===================== ==================================
+
+5. Clocks, reset and idle power
+===============================
 
 ``clk`` (120 MHz) and ``pix_clk`` (50 MHz) are independent. ``out_clk`` is
 ``clk`` divided by two and is forwarded with the data. ``rst_n`` may be asserted
@@ -70,39 +171,119 @@ clock. ``pix_clk`` must run three rising edges past the last word that the front
 end launches (interface specification, section 2.2). ``irq`` is quasi-static and
 must be synchronized by the host.
 
-4. Test protocol
-================
+Between pages ``clk`` keeps running, and root clock gates stop the segmenter,
+the mask buffer data path, the context former, the coder and the packetizer, so
+a page start word wakes the chip within a few cycles. Idle standard-cell power
+is 4.834 mW against 53.90 mW at full load, or 8.97% with a limit of 15% (the
+project's idle power check, run 007, wires estimated from placement).
 
-Test mode uses the tester clock on ``clk`` at 25 MHz (40 ns). The tester drives
-inputs 5 to 15 ns after the rising edge of ``clk``, while ``clk`` is high, and
-strobes outputs 10 ns before the next rising edge.
+6. Test
+=======
+
+The chip has full scan in eight chains and four staggered shift groups. The
+interface specification gives the chains (section 11.1), the tester timing
+(section 11.2) and the test sequence (section 11.3). The scan chain document
+(Cottonwood-MRC scan chains) lists every chain's group, lockup latch, head,
+retiming flip-flop and load and unload counts, generated from the layout's chain
+list, which names every flip-flop in shift order. The test pins are listed
+below.
 
 .. table:: Test mode pins
 
-   ============== =================================================
+   ============== =====================================================
    Pin            In test mode
-   ============== =================================================
+   ============== =====================================================
+   clk            tester clock, 25 MHz (40 ns)
    test_mode      1 for the whole test
    scan_en        1 for shift, 0 for capture
    pix_data[7:0]  scan inputs of chains 0 to 7
    out_data[7:0]  scan outputs of chains 0 to 7
-   rst_n          drives every reset directly (synchronizers bypassed)
-   ============== =================================================
+   rst_n          drives every reset directly (synchronizers bypassed),
+                  1 through every shift
+   pix_clk        stopped low
+   ============== =====================================================
 
-``clk`` must be held low for one full period (40 ns) before and after every edge
-of ``scan_en``, because the four shift groups are clocked up to 18 ns apart and
-each group's scan enable follows its own delayed clock. Chains 2g and 2g + 1
-form shift group g. The scan stage writes the chain list of the layout
-(``scan_chains.txt``): every chain's flip-flops in shift order and its count of
-shift cycles. The chain that holds the twelve falling-edge pixel capture
-flip-flops shifts one cycle fewer than it has flip-flops.
+7. SRAM macro abutment
+======================
 
-5. Hand-off views
+The line buffer stands back to back on the tail macro of mask half A, and the
+context state SRAM on that of half B, each 2.18 um from its neighbour (macro
+placement report). In run 007 the kit's wells deck reported 645 NW.b1 markers
+at these SRAMs. The project's check ``scripts/macro_abutment`` runs the deck's
+NWell table on a layout and on each macro's own GDS, and places every marker
+against the macro outlines. Its results for run 007 are given below.
+
+.. table:: NW.b1 markers at the SRAMs (``scripts/macro_abutment``, run 007)
+
+   ================================= ======= =======================================
+   Layout                            Markers Place
+   ================================= ======= =======================================
+   merged chip GDS                   0
+   each SRAM macro's own GDS, alone  0
+   sign-off's DRC input              645     inside one macro each: line buffer 258,
+                                             mask tail A 258, mask tail B 129
+   ================================= ======= =======================================
+
+Every marker came from the copy of the layout that sign-off's DRC reads, in
+which the SRAMs are black boxes, and none lies across a gap between abutted
+macros. The merged chip has none, so the
+abutment adds no NW.b1 fault.
+
+8. Hand-off views
 =================
 
-The flow writes the GDS, the final DEF and database, the synthesized netlist and
-the chain list into ``build/flow``, and the sign-off run writes the final netlist
-it reads from the database. The constraints of each mode are in
-``constraints/``. Abstract views for a higher level (LEF, Liberty at the three
-corners, SPEF) are not written by the flow yet. The run records state which
-database a view came from and whether it is signed off.
+``make handoff`` writes the views below from the final database into
+``build/handoff``, with a manifest that names the database, the source commit
+and the size of every view. The corners are ``slow_1p08V_125C``,
+``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+
+.. table:: Hand-off views
+
+   ================================ =============================================
+   File                             Contents
+   ================================ =============================================
+   cottonwood.gds                   final GDS with bond pads, seal ring and fill
+   cottonwood.lef                   abstract: die outline, bond pads as pins on
+                                    TopMetal2, every metal blocked elsewhere
+   cottonwood.v                     netlist without supplies
+   cottonwood_pwr.v                 netlist with supplies and supply pads
+   cottonwood_CORNER.lib            Liberty timing model, func mode, per corner
+   cottonwood_CORNER.spef           extracted parasitics, per corner
+   cottonwood_MODE.sdc              constraints of func, shift and capture as
+                                    sign-off reads them, clocks propagated
+   pinout.rst                       pinout document, checked against section 1
+   manifest.txt                     database, source commit and view sizes
+   ================================ =============================================
+
+The views have these limits:
+
+- The Liberty views have no arcs for ``out_data``, ``out_valid`` and
+  ``out_ready``. Those pins are timed against ``clk_half``, a clock generated
+  inside the chip, and the timing model writer relates arcs only to clocks
+  whose source is a port. Their budgets are those of the interface
+  specification, section 8.
+- The Liberty views are written without the board's input driver, so the
+  integrator's own drive must be applied to the inputs.
+- The Liberty, netlist and SDC views are written from the kit's libraries,
+  not from the copies that the sign-off command patches for its own runs. The
+  fast view takes the SRAMs' fast corner at -55 C, the kit's only fast SRAM
+  corner.
+- The netlists leave out cells without a signal pin (fill, decap, pad fillers
+  and corners), as the netlist that sign-off compares does.
+
+No run record lists hand-off views yet, so none of them is signed off. They
+carry the open items of section 9 of the database they come from.
+
+9. Open items
+=============
+
+The chip is not signed off. The open sign-off classes stand in
+``signoff/pending`` with their figures and the run that measured them, and the
+run record of that run gives the planned fixes:
+
+- ``slack``: functional setup and hold, shift output setup at the chain ends
+  of group 3, and capture hold at the inputs.
+- ``clocks``: the spread of the ``pix_clk`` and capture port registers, and
+  clock pin slew.
+- ``electrical``: slew and capacitance limits on long nets and at the line
+  buffer SRAM's pins.

@@ -42,7 +42,7 @@ integration notes.
    ============== ===== ======== ==================================================
 
 In test mode ``pix_data[7:0]`` are the scan inputs and ``out_data[7:0]`` the
-scan outputs of chains 0 to 7 (section 12).
+scan outputs of chains 0 to 7 (section 11).
 
 2. Pixel input port
 ===================

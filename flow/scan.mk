@@ -8,7 +8,7 @@
 SPREAD_DESIGN ?= $(FLOW)/final.odb
 SPREAD_SPEF   ?= $(FLOW)/final.spef
 
-.PHONY: scan scan-shift-sim xcheck shift-edge-spread test-dft
+.PHONY: scan scan-shift-sim xcheck shift-edge-spread test-dft scan-doc test-scan-doc
 
 # ----------------------------------------------------------------------------
 # Shift groups and chains
@@ -38,8 +38,15 @@ shift-edge-spread: $(FLOW)/scan_chains.txt
 	scripts/shift_edge_spread --design $(SPREAD_DESIGN) --chains $(FLOW)/scan_chains.txt \
 	    $(if $(SPREAD_SPEF),--spef $(SPREAD_SPEF))
 
+# The chain and group list of the layout, and its check on bad chain lists
+scan-doc: $(FLOW)/scan_chains.txt
+	scripts/scan_chain_table --chains $(FLOW)/scan_chains.txt --out doc/scan.rst
+
+test-scan-doc: $(FLOW)/scan_chains.txt
+	tests/scripts/scan_chain_table_bad_input.sh $(FLOW)/scan_chains.txt $(dir $(FLOW))checks/scan_chain_table_bad
+
 # Each check must fail on its bad input
-test-dft: $(FLOW)/scan.odb
+test-dft: $(FLOW)/scan.odb test-scan-doc
 	tests/scripts/xcheck_bad_input.sh
 	tests/scripts/scan_shift_sim_bad_input.sh $(FLOW)/scan.odb $(FLOW)/scan_chains.txt
 	tests/scripts/shift_edge_spread_bad_input.sh $(FLOW)/cts.odb

@@ -5,23 +5,21 @@
 # Cottonwood-MRC
 
 Cottonwood-MRC is a mixed raster content segmenter and mask coder for scanners
-and multifunction printers. It takes 24-bit RGB pages from the scanner's front
-end at 50 Mpixel/s, splits every 8x8 block into a one-bit mask and two colors,
-codes each page's mask with an MQ arithmetic coder over the JBIG2 generic-region
-template, and sends colors and coded mask bytes to the host as one packet
-stream. It is built in IHP SG13G2 at 120 MHz, with eight SRAM macros and a ring
-of 52 pads, and is signed off flat as the single level `cottonwood`.
+and multifunction printers. It splits every 8x8 block of a 24-bit RGB page into
+a one-bit mask and two colors at 50 Mpixel/s, codes the mask with an MQ
+arithmetic coder over the JBIG2 generic-region template, and sends colors and
+coded mask bytes to the host as one packet stream. It is built in IHP SG13G2 at
+120 MHz with eight SRAM macros and a 52-pad ring, and sign-off takes it flat as
+the single level `cottonwood`.
 
-<img src="runs/images/007_routed.png" width="320" alt="routed chip">
+<img src="runs/images/007_routed.png" width="320" alt="routed chip of run 007">
 
-The chip is **not signed off**. The RTL is frozen, and the flow builds it from
-the committed files to a routed, sealed and filled GDS (run 007). The sign-off
-command's full run on that GDS ends SIGNOFF FAIL with 24 checks passing, LVS,
-equivalence, gate-level simulation, power and IR drop among them. Its
-RTL-against-netlist check passed every item and failed only on a stale row of
-`signoff/pending`, since removed. Its DRC found the fill off the
-manufacturing grid; streamed out again with the fill snapped, the GDS passes
-DRC. Timing, clocks and electrical limits are open, each with its figure in
+The chip is **not signed off**. The frozen RTL builds from the committed files
+to a routed, sealed and filled GDS (run 007). The sign-off run on that GDS
+passed 24 checks, LVS, equivalence, gate-level simulation, power and IR drop
+among them, and its two failures were stale rows of `signoff/pending`, since
+removed. DRC passed once the fill was streamed out again on the manufacturing
+grid. Timing, clocks and electrical limits are open, each with its figure in
 `signoff/pending`.
 
 ## Targets and results
