@@ -11,6 +11,9 @@ import sys
 
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
+SCAN_CHAINS = 8
+RETIME_FLOP = re.compile(r"u_core\.u_scan_control\.gen_chain\[\d+\]\.u_retime")
+
 # Side that each SRAM's signal pins face, by instance name
 PIN_SIDES = {
     "u_mask_a_main": "north",
@@ -409,16 +412,22 @@ def check(arguments):
         notes.append(f"signal routing layers {low} to {high}, port pins within Metal1 to Metal5")
 
     # Scan
+    # Each chain ends on a plain retiming flop on the undelayed clock, which
+    # only shifts and captures 0, so exactly one per chain is left without scan
     flops, scan = flop_cells(settings["stdcell_slow"])
     plain = [name for name, component in placed["components"].items()
              if component["master"] in flops and component["master"] not in scan]
+    retime = [name for name in plain if RETIME_FLOP.fullmatch(name.replace("\\", ""))]
+    plain = [name for name in plain if name not in retime]
     scan_count = sum(1 for component in placed["components"].values() if component["master"] in scan)
     if plain:
         fail(f"{len(plain)} flip-flops have no scan, for example {plain[0]}")
     elif scan_count == 0:
         fail("the placed design holds no scan flip-flop")
+    elif len(retime) != SCAN_CHAINS:
+        fail(f"{len(retime)} retiming flip-flops at the chain ends, not {SCAN_CHAINS}")
     else:
-        notes.append(f"{scan_count} flip-flops, all with scan")
+        notes.append(f"{scan_count} flip-flops with scan, {len(retime)} retiming flip-flops")
 
     return failures, notes
 

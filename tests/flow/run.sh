@@ -73,6 +73,18 @@ awk '!done && / sg13g2_sdfrbpq_1 / { sub(/ sg13g2_sdfrbpq_1 /, " sg13g2_dfrbpq_1
 expect plain_flop 1 "flip-flops have no scan" \
     $check --placed "$work/plain_flop.def" --settings flow/settings.tcl
 
+# A plain flop outside the retiming places at the chain ends
+sed -E '0,/gen_chain\\\[0\\\]\.u_retime sg13g2_dfrbp_1/s//gen_chain\\[0\\].u_latch sg13g2_dfrbp_1/' \
+    "$flow/place.def" > "$work/stray_flop.def"
+expect stray_flop 1 "flip-flops have no scan" \
+    $check --placed "$work/stray_flop.def" --settings flow/settings.tcl
+
+# A chain end without its retiming flop
+sed -E '0,/(gen_chain\\\[0\\\]\.u_retime) sg13g2_dfrbp_1/s//\1 sg13g2_sdfrbpq_1/' \
+    "$flow/place.def" > "$work/no_retime.def"
+expect no_retime 1 "retiming flip-flops at the chain ends, not 8" \
+    $check --placed "$work/no_retime.def" --settings flow/settings.tcl
+
 # A file that is not there
 expect missing_file 2 "cannot read" \
     $check --placed "$work/none.def" --settings flow/settings.tcl
