@@ -32,6 +32,22 @@ set sram_advance_window   0.25
 # Gated and ungated branches of each root gate are matched to this
 set balance_window        0.10
 
+# In shift and capture the pixel and half-rate domains take clk through
+# their test muxes. Each mux is hung on its group tree where the mean
+# arrival of its domain comes within this window of the mean of all
+# registers, in capture at the slow corner.
+set test_tap_window       0.15
+
+# A leaf driver is moved to its sinks, or a buffer put among them, where a
+# sink lies beyond this reach (um) or across a macro. The router takes such
+# a leaf around the macro, which gave 251 ps of clock slew at typical in
+# run 007.
+set leaf_reach            400
+set leaf_buffer           sg13g2_buf_8
+
+# An SRAM clock pin further than this (um) from its gate gets a buffer
+set sram_reach            100
+
 # The output hold must survive any load from 0 to 10 pF on each pin. The
 # output pad's rise delay grows by 0.88 ns from 0 to 10 pF at the fast
 # corner, so out_data and out_valid are delayed until their hold slack under
@@ -228,6 +244,16 @@ proc core_point {point} {
     return [list $x $y]
 }
 
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 proc driver_name {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -268,6 +294,24 @@ if {![llength $sram_gates]} {
 }
 foreach entry $sram_gates {
     [[lindex $entry 0] findITerm CLK] disconnect
+}
+
+# A gate that the placer left far from its SRAM drives the clock pin over a
+# long wire with a slow edge, so that pin gets a buffer beside it
+set sram_buffers 0
+foreach entry $sram_gates {
+    lassign $entry gate parent sram_pin
+    set box [$sram_pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    lassign [centroid [list [output_iterm $gate]]] gate_x gate_y
+    if {abs($pin_x - $gate_x) + abs($pin_y - $gate_y) <= $sram_reach} {
+        continue
+    }
+    set name [string map {. _ \\ {} [ {} ] {}} [[$sram_pin getInst] getName]]_[[$sram_pin getMTerm] getName]
+    insert_buffer -load_pins [list [sta_pin $sram_pin]] -buffer_cell $leaf_buffer \
+        -location [list $pin_x $pin_y] -buffer_name $name -net_name ${name}_net
+    incr sram_buffers
 }
 
 # ----------------------------------------------------------------------------
@@ -357,6 +401,56 @@ insert_buffer -load_pins $branch_loads \
     -buffer_cell $branch_buffer -location [list $branch_x $branch_y] \
     -buffer_name pixel_capture_branch -net_name pixel_capture_clk
 
+# The pad's falling edge comes about 0.85 ns after its rising one at the slow
+# corner (0.4 ns at the fast corner), and no cell behind the pad can take
+# that back. Everything but the falling half therefore goes behind one
+# buffer beside the mux, which is delayed after the tree to match the
+# falling half.
+set rising_loads {}
+foreach iterm [$pixel_clock_net getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $inverter_loads [[$iterm getInst] getName]]} {
+        lappend rising_loads [sta_pin $iterm]
+    }
+}
+set pixel_mux [$block findInst [driver_name $pixel_clock_net]]
+set rising_buffer [insert_buffer -load_pins $rising_loads \
+    -buffer_cell $branch_buffer -location [core_point [centroid [list [output_iterm $pixel_mux]]]] \
+    -buffer_name pixel_rising_branch -net_name pixel_rising_clk]
+set rising_buffer [$block findInst [get_full_name $rising_buffer]]
+set pixel_branches [list [list [$rising_buffer findITerm A] [[output_iterm $rising_buffer] getNet]]]
+dict for {name clock_pins} $inverter_loads {
+    set inverter [$block findInst $name]
+    lappend pixel_branches [list [$inverter findITerm A] [[output_iterm $inverter] getNet]]
+}
+
+# ----------------------------------------------------------------------------
+# Test clock muxes
+# ----------------------------------------------------------------------------
+# The tree builder finds the pixel and half-rate trees only through the test
+# input of their muxes, which it takes for a leaf of the group tree, so the
+# domain's own tree follows a full insertion delay (3 ns late in capture in
+# run 007). After the tree is built the pin is taken off that leaf, and it
+# is hung on the group tree further up once the tree is final. Each entry:
+# the mux, its group clock net and its output net.
+set test_muxes {}
+foreach pattern {*u_pixel_mux* *u_half_mux*} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [$inst findITerm A1] ne "NULL"} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one test clock mux matching $pattern, found [llength $found]"
+    }
+    set mux [lindex $found 0]
+    set group_net [[$mux findITerm A1] getNet]
+    if {$group_net eq "NULL"} {
+        error "the test input of [$mux getName] is not connected"
+    }
+    lappend test_muxes [list $mux $group_net [[output_iterm $mux] getNet]]
+}
+
 # ----------------------------------------------------------------------------
 # Root gate branches
 # ----------------------------------------------------------------------------
@@ -411,6 +505,7 @@ dict for {parent_name gates} $group_clocks {
     }
     lappend branch_groups [list $parent_name $branches]
 }
+lappend branch_groups [list [$pixel_clock_net getName] $pixel_branches]
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -427,6 +522,25 @@ clock_tree_synthesis \
     -dont_use_dummy_load
 repair_clock_nets
 
+# The test inputs leave the group trees until the trees are final. The tree
+# builder gives each of them a subtree of its own, whose buffers then drive
+# nothing and go too.
+foreach entry $test_muxes {
+    set test_input [[lindex $entry 0] findITerm A1]
+    set net [$test_input getNet]
+    $test_input disconnect
+    while {[load_count $net] == 0} {
+        set driver [$block findInst [driver_name $net]]
+        if {$driver eq "NULL" || ![get_property [get_cells [$driver getName]] is_buffer]} {
+            break
+        }
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Fanout of the tree
 # ----------------------------------------------------------------------------
@@ -438,6 +552,10 @@ proc clock_nets {} {
     set pending {}
     foreach pad {u_pad_clk u_pad_pix_clk} {
         lappend pending [[[$block findInst $pad] findITerm p2c] getNet]
+    }
+    # The half-rate tree is reached from its divider only through the mux
+    foreach entry $::test_muxes {
+        lappend pending [lindex $entry 2]
     }
     set nets {}
     set seen [dict create]
@@ -506,14 +624,134 @@ foreach net [clock_nets] {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Leaf reach
+# ----------------------------------------------------------------------------
+# The tree builder keeps its buffers off the macros, and some leaf buffers
+# land on the far side of a macro from their sinks (the line buffer's write
+# and capture registers from the mask channel, the lockup latches). A leaf
+# net whose every sink is out of reach gets its driver moved to their
+# centroid. Sinks out of reach on a net that also feeds the tree get a
+# buffer of their own among them, up to eight to a buffer.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+            {expr {$value / double($dbu)}}]
+    }
+}
+
+# A route between the points must cross a macro from north to south
+proc across_macro {from to} {
+    lassign $from x1 y1
+    lassign $to x2 y2
+    foreach box $::macro_boxes {
+        lassign $box left bottom right top
+        if {min($x1, $x2) > $left && max($x1, $x2) < $right &&
+            min($y1, $y2) < $bottom && max($y1, $y2) > $top} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc out_of_reach {driver sink} {
+    set from [centroid [list $driver]]
+    set to   [centroid [list $sink]]
+    set distance [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+    return [expr {$distance > $::leaf_reach || [across_macro $from $to]}]
+}
+
+# The half-rate divider stays on its own leaf, whose driver is sized up
+# where the divider is out of reach. A buffer in front of it delays the
+# whole half-rate tree against the core, and the crossings from the core
+# (the output FIFO's credit count) then lose hold.
+set divider_flops {}
+foreach entry $test_muxes {
+    set source [$block findInst [driver_name [[[lindex $entry 0] findITerm A0] getNet]]]
+    if {$source ne "NULL" && [$source findITerm CLK] ne "NULL"} {
+        lappend divider_flops $source
+    }
+}
+
+set leaf_moves   0
+set leaf_buffers 0
+set leaf_before  0
+foreach net [clock_nets] {
+    set driver_name [driver_name $net]
+    if {$driver_name eq "" || [string match u_pad_* $driver_name]} {
+        continue
+    }
+    set driver [output_iterm [$block findInst $driver_name]]
+    set loads {}
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lappend loads $iterm
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [get_property [get_cells [$inst getName]] is_clock_gate] ||
+            $inst in $divider_flops} {
+            continue
+        }
+        if {[get_property [sta_pin $iterm] is_register_clock] && [out_of_reach $driver $iterm]} {
+            lappend far $iterm
+        }
+    }
+    foreach iterm $loads {
+        if {[$iterm getInst] in $divider_flops && [out_of_reach $driver $iterm] &&
+            [get_property [get_cells $driver_name] is_buffer]} {
+            replace_cell $driver_name $branch_buffer
+        }
+    }
+    if {![llength $far]} {
+        continue
+    }
+    incr leaf_before [llength $far]
+    set cell [get_cells [[$driver getInst] getName]]
+    if {[llength $far] == [llength $loads] && [get_property $cell is_buffer]} {
+        lassign [centroid $far] x y
+        set inst [$driver getInst]
+        $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+        incr leaf_moves
+        continue
+    }
+    foreach part [split_loads $far $max_fanout] {
+        insert_buffer -load_pins [lmap iterm $part {sta_pin $iterm}] -buffer_cell $leaf_buffer \
+            -location [centroid $part] -buffer_name clock_leaf -net_name clock_leaf_net
+        incr leaf_buffers
+    }
+}
+
+# Sinks still out of reach after the moves, for the report
+set leaf_after 0
+foreach net [clock_nets] {
+    set driver_name [driver_name $net]
+    if {$driver_name eq "" || [string match u_pad_* $driver_name]} {
+        continue
+    }
+    set driver [output_iterm [$block findInst $driver_name]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] &&
+            [get_property [sta_pin $iterm] is_register_clock] && [out_of_reach $driver $iterm]} {
+            incr leaf_after
+        }
+    }
+}
+note "leaf reach: $leaf_before sinks out of reach, $leaf_moves drivers moved, $leaf_buffers buffers, $leaf_after left"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Balance of root gates
+# Balance of root gates and pixel clock halves
 # ----------------------------------------------------------------------------
-# Every branch of a group clock is matched to its latest one by delay cells
-# in front of its input, a round per parasitic estimate for all groups at once
+# Every branch of a group clock, and the rising half of the pixel clock, is
+# matched to its latest one by delay cells in front of its input, a round
+# per parasitic estimate for all groups at once
 # Delay of each cell in a chain at the slow corner
 set balance_steps {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd1_1 0.18 sg13g2_buf_2 0.10}
 set balance_cells {}
@@ -618,14 +856,30 @@ proc tree_levels {net} {
     }
 }
 
-proc load_count {net} {
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr count
+# The tree net nearest to a pin at each depth below a root, where a net
+# still has room for one more load
+proc tap_trials {root pin} {
+    global block max_fanout
+    lassign [centroid [list $pin]] pin_x pin_y
+    set trials {}
+    foreach level [tree_levels $root] {
+        set nearest {}
+        foreach net $level {
+            if {[load_count $net] >= $max_fanout || [driver_name $net] eq ""} {
+                continue
+            }
+            set driver [$block findInst [driver_name $net]]
+            lassign [centroid [list [output_iterm $driver]]] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $net]
+            }
+        }
+        if {$nearest ne ""} {
+            lappend trials [lindex $nearest 1]
         }
     }
-    return $count
+    return $trials
 }
 
 set sram_trials  [dict create]
@@ -635,25 +889,7 @@ foreach entry $sram_gates {
     lassign $entry gate parent sram_pin
     set reference [mean_arrival [clock_sinks $parent]]
     dict set sram_targets $gate [list $reference [expr {$reference - $sram_advance}]]
-    lassign [centroid [list [$gate findITerm CLK]]] gate_x gate_y
-    set trials {}
-    foreach level [tree_levels $parent] {
-        set nearest {}
-        foreach net $level {
-            if {[load_count $net] >= $max_fanout || [driver_name $net] eq ""} {
-                continue
-            }
-            set driver [$block findInst [driver_name $net]]
-            lassign [centroid [list [output_iterm $driver]]] x y
-            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-                set nearest [list $distance $net]
-            }
-        }
-        if {$nearest ne ""} {
-            lappend trials [lindex $nearest 1]
-        }
-    }
+    set trials [tap_trials $parent [$gate findITerm CLK]]
     if {![llength $trials]} {
         error "no tree net of [$parent getName] can take [$gate getName]"
     }
@@ -775,16 +1011,8 @@ foreach entry $sram_gates {
 }
 
 # ----------------------------------------------------------------------------
-# Forwarded output clock
+# Single-mode sessions
 # ----------------------------------------------------------------------------
-# Delay cells go in front of the out_data and out_valid pads until their
-# fast-corner hold slack reaches the target
-set output_pads {}
-foreach inst [$block getInsts] {
-    if {[string match u_pad_out_data_* [$inst getName]] || [$inst getName] eq "u_pad_out_valid"} {
-        lappend output_pads $inst
-    }
-}
 # A session of its own with one mode at one corner, as sign-off reads the
 # layout: with several scenes loaded, a generated clock's latency mixes them
 # (slow data against a fast strobe, or another mode's clock). The body runs
@@ -814,6 +1042,165 @@ proc single_session {mode corner body} {
     return $output
 }
 
+# ----------------------------------------------------------------------------
+# Test clock taps
+# ----------------------------------------------------------------------------
+# Each test mux goes on a tree net of its group clock with room for one more
+# load, at the depth, found by bisection, where its domain's mean arrival in
+# capture comes closest to the mean of all registers. Capture has one clock,
+# so it is timed in a session of its own at the slow corner.
+proc capture_arrivals {} {
+    set output [single_session capture slow {
+        set data_pins {}
+        foreach clock_pin [all_registers -edge_triggered -clock_pins] {
+            set data_pin [get_pins -quiet [get_full_name [get_cells -of_objects $clock_pin]]/D]
+            if {[llength $data_pin]} {
+                lappend data_pins $data_pin
+            }
+        }
+        set ends [find_timing_paths -to $data_pins -path_delay max \
+            -endpoint_path_count 1 -group_path_count [expr {[llength $data_pins] + 1}]]
+        foreach end $ends {
+            set register [get_cells -of_objects [get_property $end endpoint]]
+            puts "arrival [get_full_name $register] [expr {[$end target_clk_delay] * 1e9}]"
+        }
+    }]
+    set arrivals [dict create]
+    foreach line [split $output \n] {
+        if {[regexp {^arrival (\S+) (\S+)$} $line -> name value]} {
+            dict set arrivals $name $value
+        }
+    }
+    if {![dict size $arrivals]} {
+        error "the capture session gave no clock arrivals:\n$output"
+    }
+    return $arrivals
+}
+
+# Mean arrival of a domain's registers less the mean of all registers
+proc tap_error {arrivals names} {
+    set all [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set domain {}
+    foreach name $names {
+        if {[dict exists $arrivals $name]} {
+            lappend domain [dict get $arrivals $name]
+        }
+    }
+    if {![llength $domain]} {
+        error "no register of the domain is clocked in capture"
+    }
+    return [expr {[tcl::mathop::+ {*}$domain] / [llength $domain] - $mean}]
+}
+
+set tap_trials  [dict create]
+set tap_range   [dict create]
+set tap_sinks   [dict create]
+set tap_results [dict create]
+foreach entry $test_muxes {
+    lassign $entry mux group_net output_net
+    set trials [tap_trials $group_net [$mux findITerm A1]]
+    if {![llength $trials]} {
+        error "no tree net of [$group_net getName] can take [$mux getName]"
+    }
+    dict set tap_trials $mux $trials
+    dict set tap_range  $mux [list 0 [expr {[llength $trials] - 1}]]
+    dict set tap_sinks  $mux [lmap iterm [clock_sinks $output_net] {get_full_name [get_cells -of_objects [sta_pin $iterm]]}]
+}
+
+for {set round 0} {$round < 6} {incr round} {
+    set trying [dict create]
+    foreach entry $test_muxes {
+        set mux [lindex $entry 0]
+        lassign [dict get $tap_range $mux] low high
+        if {$low > $high} {
+            continue
+        }
+        set depth [expr {($low + $high) / 2}]
+        dict set trying $mux $depth
+        set test_input [$mux findITerm A1]
+        $test_input disconnect
+        $test_input connect [lindex [dict get $tap_trials $mux] $depth]
+    }
+    if {![dict size $trying]} {
+        break
+    }
+    note "test clock tap round $round, [dict size $trying] muxes"
+    estimate_parasitics -placement
+    set arrivals [capture_arrivals]
+    dict for {mux depth} $trying {
+        set error_ns [tap_error $arrivals [dict get $tap_sinks $mux]]
+        note "[$mux getName] at depth $depth, [format %.3f $error_ns] ns from the mean"
+        if {![dict exists $tap_results $mux] || abs($error_ns) < abs([lindex [dict get $tap_results $mux] 1])} {
+            dict set tap_results $mux [list $depth $error_ns]
+        }
+        lassign [dict get $tap_range $mux] low high
+        if {$error_ns > 0} {
+            dict set tap_range $mux [list $low [expr {$depth - 1}]]
+        } else {
+            dict set tap_range $mux [list [expr {$depth + 1}] $high]
+        }
+    }
+}
+
+# Where the depth that came closest still leaves a domain early, delay cells
+# in front of the mux take up the difference
+foreach entry $test_muxes {
+    set mux [lindex $entry 0]
+    set test_input [$mux findITerm A1]
+    $test_input disconnect
+    $test_input connect [lindex [dict get $tap_trials $mux] [lindex [dict get $tap_results $mux] 0]]
+}
+estimate_parasitics -placement
+
+set tap_cells {}
+foreach entry $test_muxes {
+    set mux [lindex $entry 0]
+    lassign [dict get $tap_results $mux] depth error_ns
+    set test_input [$mux findITerm A1]
+    set gap [expr {-$error_ns - $test_tap_window / 2}]
+    if {$error_ns >= -$test_tap_window} {
+        continue
+    }
+    set cells {}
+    foreach {cell delay} $balance_steps {
+        set count [expr {int($gap / $delay)}]
+        if {$count > 0 || $cell eq "sg13g2_buf_2"} {
+            set cells [lrepeat [expr {max($count, 1)}] $cell]
+            break
+        }
+    }
+    set name [string map {. _ \\ {} [ {} ] {}} [$mux getName]]_tap
+    foreach cell $cells {
+        lappend tap_cells [insert_buffer -load_pins [list [sta_pin $test_input]] \
+            -buffer_cell $cell -location [centroid [list $test_input]] \
+            -buffer_name $name -net_name ${name}_clk]
+    }
+}
+if {[llength $tap_cells]} {
+    set_dont_touch $tap_cells
+}
+estimate_parasitics -placement
+
+set arrivals [capture_arrivals]
+set tap_report {}
+foreach entry $test_muxes {
+    lassign $entry mux group_net
+    lappend tap_report [list [$mux getName] [lindex [dict get $tap_results $mux] 0] \
+        [llength [dict get $tap_trials $mux]] [tap_error $arrivals [dict get $tap_sinks $mux]]]
+}
+
+# ----------------------------------------------------------------------------
+# Forwarded output clock
+# ----------------------------------------------------------------------------
+# Delay cells go in front of the out_data and out_valid pads until their
+# fast-corner hold slack reaches the target
+set output_pads {}
+foreach inst [$block getInsts] {
+    if {[string match u_pad_out_data_* [$inst getName]] || [$inst getName] eq "u_pad_out_valid"} {
+        lappend output_pads $inst
+    }
+}
 # out_clk leaves the divider through its own mux with no tree, and the ports
 # timed against it are judged at the fast corner alone
 proc output_hold_slack {pads} {
@@ -968,21 +1355,24 @@ for {set round 0} {$round < 6} {incr round} {
 # ----------------------------------------------------------------------------
 # Hold in shift and capture
 # ----------------------------------------------------------------------------
-# In capture the tester clock reaches the pixel and half-rate flops later
-# than their own clocks do in func, while the inputs still change right
-# after the clk pin edge. These modes are timed in sessions of their own,
-# one mode and corner each, because switching modes in this session after
-# the netlist has changed stops the timer with an assertion. A delay cell
-# gives about 0.55 ns at the slow corner and 0.24 ns at the fast one.
+# These modes are timed in sessions of their own, one mode and corner each,
+# because switching modes in this session after the netlist has changed
+# stops the timer with an assertion. A delay cell gives about 0.55 ns at the
+# slow corner and 0.24 ns at the fast one. A path from an input port is
+# mended only where its hold fails outright, without the margin, because
+# its cells also sit on the functional input path (run 007 lost 0.46 ns of
+# func setup into input_write_word to them).
 set test_hold_cells {}
 set test_hold_unmet {}
+set test_hold_ports [dict create]
 set listing {
     set ends [find_timing_paths -path_delay min -slack_max MARGIN \
         -endpoint_path_count 1 -group_path_count 100000]
     foreach end $ends {
         set endpoint [get_property $end endpoint]
         if {![get_property $endpoint is_port]} {
-            puts "endpoint [get_full_name $endpoint] [get_property $end slack]"
+            set from_port [get_property [get_property $end startpoint] is_port]
+            puts "endpoint [get_full_name $endpoint] [get_property $end slack] $from_port"
         }
     }
 }
@@ -993,8 +1383,15 @@ for {set round 0} {$round < 3} {incr round} {
         foreach {corner step} {slow 0.55 fast 0.24} {
             set output [single_session $mode $corner $listing]
             foreach line [split $output \n] {
-                if {[regexp {^endpoint (\S+) (\S+)$} $line -> name slack]} {
-                    set count [expr {int(ceil(($hold_margin - $slack) / $step))}]
+                if {[regexp {^endpoint (\S+) (\S+) ([01])$} $line -> name slack from_port]} {
+                    set margin [expr {$from_port ? 0.0 : $hold_margin}]
+                    if {$slack >= $margin} {
+                        continue
+                    }
+                    if {$from_port} {
+                        dict set test_hold_ports $name 1
+                    }
+                    set count [expr {int(ceil(($margin - $slack) / $step))}]
                     if {![dict exists $need $name] || $count > [dict get $need $name]} {
                         dict set need $name $count
                     }
@@ -1035,7 +1432,7 @@ estimate_parasitics -placement
 
 # The planned clock and delay cells were kept from repair only; a cell left
 # dont_touch would also miss its supply connections in later stages
-set kept [concat $balance_cells $padding_cells $output_cells]
+set kept [concat $balance_cells $padding_cells $tap_cells $output_cells]
 if {[llength $kept]} {
     unset_dont_touch $kept
 }
@@ -1075,6 +1472,18 @@ foreach line $advance_report {
     puts $report [format "%-52s %9.3f %9.3f" {*}$line]
 }
 puts $report ""
+puts $report [format "%-52s %9s %9s" "test clock mux, capture at slow" depth "mean off"]
+foreach line $tap_report {
+    lassign $line name depth levels error_ns
+    puts $report [format "%-52s %9s %9.3f" $name $depth/$levels $error_ns]
+}
+puts $report ""
+puts $report [format "%-40s %10d" "clock sinks out of reach, before" $leaf_before]
+puts $report [format "%-40s %10d" "clock sinks out of reach, after" $leaf_after]
+puts $report [format "%-40s %10d" "leaf drivers moved" $leaf_moves]
+puts $report [format "%-40s %10d" "leaf buffers added" $leaf_buffers]
+puts $report [format "%-40s %10d" "SRAM clock pin buffers" $sram_buffers]
+puts $report ""
 puts $report [format "%-40s %10.3f" "output hold slack before, fast" $output_before]
 puts $report [format "%-40s %10.3f" "output hold slack after, fast" $output_after]
 puts $report [format "%-40s %10d" "output delay stages" $output_stages]
@@ -1085,6 +1494,7 @@ foreach name [lrange $hold_unmet 0 19] {
     puts $report "  $name"
 }
 puts $report [format "%-40s %10d" "shift and capture hold delay cells" [llength $test_hold_cells]]
+puts $report [format "%-40s %10d" "input port endpoints failing outright" [dict size $test_hold_ports]]
 puts $report [format "%-40s %10d" "shift and capture endpoints unmended" [llength $test_hold_unmet]]
 foreach name [lrange $test_hold_unmet 0 19] {
     puts $report "  $name"
