@@ -178,17 +178,20 @@ clean-flow:
 # ----------------------------------------------------------------------------
 # Own checks of targets that sign-off does not measure
 # ----------------------------------------------------------------------------
-# Both read the routed design; before routing give HOLD_DESIGN=build/flow/cts.odb
-# HOLD_SPEF= or POWER_DESIGN=build/flow/synth.v POWER_SPEF= for an estimate
-HOLD_DESIGN  ?= $(FLOW)/final.odb
-HOLD_SPEF    ?= $(FLOW)/final.spef
-POWER_DESIGN ?= $(FLOW)/final.odb
-POWER_SPEF   ?= $(FLOW)/final.spef
+# Both read the routed design with its extracted parasitics; before routing
+# give HOLD_DESIGN=build/flow/cts.odb HOLD_SPEF_SLOW= HOLD_SPEF_FAST= or
+# POWER_DESIGN=build/flow/synth.v POWER_SPEF= for an estimate
+HOLD_DESIGN    ?= $(FLOW)/final.odb
+HOLD_SPEF_SLOW ?= $(FLOW)/final_slow.spef
+HOLD_SPEF_FAST ?= $(FLOW)/final_fast.spef
+POWER_DESIGN   ?= $(FLOW)/final.odb
+POWER_SPEF     ?= $(FLOW)/final_typ.spef
 
 .PHONY: output-hold-loads idle-power test-checks
 
 output-hold-loads:
-	scripts/output_hold_loads --design $(HOLD_DESIGN) $(if $(HOLD_SPEF),--spef $(HOLD_SPEF))
+	scripts/output_hold_loads --design $(HOLD_DESIGN) \
+	    $(if $(HOLD_SPEF_SLOW),--spef-slow $(HOLD_SPEF_SLOW)) $(if $(HOLD_SPEF_FAST),--spef-fast $(HOLD_SPEF_FAST))
 
 idle-power:
 	scripts/idle_power --design $(POWER_DESIGN) $(if $(POWER_SPEF),--spef $(POWER_SPEF))
@@ -206,9 +209,13 @@ test-checks: $(FLOW)/synth.v
 
 # A failing check does not stop the others: each runs, and the target fails
 # at the end if any of them did
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures
+SIGNOFF_FLAGS ?=
+
 signoff: gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/cottonwood || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cottonwood || status=1; \
 	signoff run signoff/cottonwood-shift.toml --only power,ir --out $(SIGNOFF_OUT)/cottonwood-shift || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
@@ -221,14 +228,17 @@ own-scan-shift: $(FLOW)/final.odb $(FLOW)/scan_chains.txt
 own-xcheck: $(FLOW)/synth.v
 	scripts/xcheck --rtl rtl --netlist $(FLOW)/synth.v --out build/dft/xcheck_netlist
 
-own-edge-spread: $(FLOW)/final.odb $(FLOW)/scan_chains.txt
-	scripts/shift_edge_spread --design $(FLOW)/final.odb --chains $(FLOW)/scan_chains.txt
+# Each reads the final database with the parasitics extracted at its corners
+own-edge-spread: $(FLOW)/final.odb $(FLOW)/scan_chains.txt $(FLOW)/final_fast.spef
+	scripts/shift_edge_spread --design $(FLOW)/final.odb --chains $(FLOW)/scan_chains.txt \
+	    --spef $(FLOW)/final_fast.spef
 
-own-output-hold: $(FLOW)/final.odb
-	scripts/output_hold_loads --design $(FLOW)/final.odb
+own-output-hold: $(FLOW)/final.odb $(FLOW)/final_slow.spef $(FLOW)/final_fast.spef
+	scripts/output_hold_loads --design $(FLOW)/final.odb \
+	    --spef-slow $(FLOW)/final_slow.spef --spef-fast $(FLOW)/final_fast.spef
 
-own-idle-power: $(FLOW)/final.odb
-	scripts/idle_power --design $(FLOW)/final.odb
+own-idle-power: $(FLOW)/final.odb $(FLOW)/final_typ.spef
+	scripts/idle_power --design $(FLOW)/final.odb --spef $(FLOW)/final_typ.spef
 
 # ----------------------------------------------------------------------------
 # Later stages

@@ -1,5 +1,5 @@
 # ============================================================================
-# backend.mk  Clock tree, routing, finishing and stream-out stages
+# backend.mk  Clock tree, routing, ECO, finishing and stream-out stages
 # ============================================================================
 # The scan stage, where the flow has one, hands its database to the tree
 CTS_INPUT     ?= $(if $(wildcard flow/scan.tcl),$(FLOW)/scan.odb,$(FLOW)/place.odb)
@@ -10,7 +10,7 @@ KLAYOUT       ?= klayout
 KIT_KLAYOUT   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_RUN   := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz
 
-.PHONY: cts route finish gds
+.PHONY: cts route eco finish extract gds
 
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair
@@ -37,12 +37,24 @@ $(FLOW)/route.odb: $(FLOW)/route.stamp
 	@cat $(FLOW)/route.rpt
 
 # ----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------------
+eco: $(FLOW)/eco.odb
+
+$(FLOW)/eco.stamp: FORCE | $(FLOW)/route.odb
+	@flow/stamp.sh $@ $(FLOW)/route.odb $(sort $(SDC_ALL) $(SDC_SHIFT) $(SDC_CAPTURE)) flow/eco.tcl flow/extract.tcl flow/spef_opens.py flow/order_wires.py $(COMMON)
+
+$(FLOW)/eco.odb: $(FLOW)/eco.stamp
+	$(call run_stage,eco,THREADS=$(ROUTE_THREADS) SDC_FUNC=$(SDC) SDC_SHIFT=$(SDC_SHIFT) SDC_CAPTURE=$(SDC_CAPTURE) $(OPENROAD_RUN) flow/eco.tcl)
+	@cat $(FLOW)/eco.rpt
+
+# ----------------------------------------------------------------------------
 # Final database, DEF and picture
 # ----------------------------------------------------------------------------
 finish: $(FLOW)/final.odb
 
-$(FLOW)/finish.stamp: FORCE | $(FLOW)/route.odb
-	@flow/stamp.sh $@ $(FLOW)/route.odb flow/finish.tcl $(COMMON)
+$(FLOW)/finish.stamp: FORCE | $(FLOW)/eco.odb
+	@flow/stamp.sh $@ $(FLOW)/eco.odb flow/finish.tcl $(COMMON)
 
 # The picture needs the GUI library, which draws off-screen here
 $(FLOW)/final.odb: $(FLOW)/finish.stamp
@@ -50,6 +62,21 @@ $(FLOW)/final.odb: $(FLOW)/finish.stamp
 	@cat $(FLOW)/finish.rpt
 
 $(FLOW)/final.def: $(FLOW)/final.odb
+
+# ----------------------------------------------------------------------------
+# Parasitics of the final database
+# ----------------------------------------------------------------------------
+# One SPEF a corner, as sign-off extracts them, and every mode timed on them
+extract: $(FLOW)/final_slow.spef
+
+$(FLOW)/extract.stamp: FORCE | $(FLOW)/final.odb
+	@flow/stamp.sh $@ $(FLOW)/final.odb $(sort $(SDC_ALL) $(SDC_SHIFT) $(SDC_CAPTURE)) flow/extract.tcl flow/spef_opens.py $(COMMON)
+
+$(FLOW)/final_slow.spef: $(FLOW)/extract.stamp
+	$(call run_stage,extract,THREADS=$(ROUTE_THREADS) SDC_FUNC=$(SDC) SDC_SHIFT=$(SDC_SHIFT) SDC_CAPTURE=$(SDC_CAPTURE) $(OPENROAD_RUN) flow/extract.tcl)
+	@cat $(FLOW)/final_timing.rpt
+
+$(FLOW)/final_typ.spef $(FLOW)/final_fast.spef: $(FLOW)/final_slow.spef
 
 # ----------------------------------------------------------------------------
 # Stream-out

@@ -5,7 +5,7 @@ source $::env(FLOW_SCRIPTS)/common.tcl
 
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-read_db $flow_dir/route.odb
+read_db $flow_dir/eco.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -13,7 +13,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Fill and supplies
 # ----------------------------------------------------------------------------
-# The route stage placed the fill cells ahead of detailed routing. A gap left
+# The route and ECO stages placed the fill cells ahead of detailed routing. A gap left
 # here would be filled over finished wires, so it stops the stage instead.
 set fill_before [llength [instances_of sg13g2_fill_*]]
 filler_placement $fill_cells

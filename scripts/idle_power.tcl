@@ -2,6 +2,8 @@
 # idle_power.tcl  Power of one activity window, typical corner
 # ============================================================================
 set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/scripts/parasitics.tcl
+
 
 # Share of pins that the window's activity must reach
 set least_annotated 0.95
@@ -46,7 +48,7 @@ if {[catch {
     cd $root
     read_sdc $::env(POWER_SDC)
     if {$::env(POWER_SPEF) ne ""} {
-        read_spef $::env(POWER_SPEF)
+        read_parasitics $::env(POWER_SPEF)
     }
     if {[llength [get_cells -quiet clkbuf*]]} {
         set_propagated_clock [all_clocks]

@@ -2,6 +2,7 @@
 # output_hold_loads.tcl  Output port timing with unequal board loads
 # ============================================================================
 set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/scripts/parasitics.tcl
 
 set full_load_pf 10.0
 set data_ports   {out_data[*] out_valid}
@@ -32,13 +33,14 @@ proc worst_slack {label delay direction ports} {
     return $worst
 }
 
+
 # A load set after the parasitics is timed wrongly until they are read or
 # estimated again, so every load case ends by doing that
 proc apply_loads {clock_pf data_pf} {
     set_load $clock_pf [get_ports out_clk]
     set_load $data_pf  [get_ports $::data_ports]
     if {$::env(HOLD_LOADS_SPEF) ne ""} {
-        read_spef $::env(HOLD_LOADS_SPEF)
+        read_parasitics $::env(HOLD_LOADS_SPEF)
     } else {
         estimate_parasitics -placement
     }

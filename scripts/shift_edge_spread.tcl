@@ -2,6 +2,8 @@
 # shift_edge_spread.tcl  Shift clock arrivals of the scan flops, fast corner
 # ============================================================================
 set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/scripts/parasitics.tcl
+
 
 set window_ns 2.0
 set limit     0.30
@@ -43,7 +45,7 @@ if {[catch {
     # Without extracted parasitics the wires are estimated from placement,
     # and the report says so
     if {$::env(SPREAD_SPEF) ne ""} {
-        read_spef $::env(SPREAD_SPEF)
+        read_parasitics $::env(SPREAD_SPEF)
         set parasitics "extracted ($::env(SPREAD_SPEF))"
     } elseif {[file extension $design] eq ".odb"} {
         set_wire_rc -signal -layer Metal3
