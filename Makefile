@@ -167,6 +167,7 @@ test-scripts:
 	scripts/xcheck --rtl rtl --out build/dft/xcheck_rtl
 	tests/scripts/xcheck_bad_input.sh
 	tests/scripts/check_shift_enable_bad_input.sh $(FLOW)/scan.odb
+	tests/scripts/spef_opens_bad_input.sh $(dir $(FLOW))checks/spef_opens
 
 ci: test-model test-unit signoff-function flow-ci scan check-shift-enable signoff-early \
     test-scripts test-scan-doc
