@@ -206,7 +206,7 @@ test-checks: $(FLOW)/synth.v
 # ----------------------------------------------------------------------------
 # Every stage to GDS, the sign-off command on both workloads, and the own
 # checks of what the command does not measure. Hours; not run in CI.
-.PHONY: signoff own-checks own-scan-shift own-xcheck own-edge-spread own-output-hold own-idle-power
+.PHONY: signoff own-checks test-scan-shift-timed own-scan-shift own-xcheck own-edge-spread own-output-hold own-idle-power
 
 # A failing check does not stop the others: each runs, and the target fails
 # at the end if any of them did
@@ -223,8 +223,15 @@ signoff: gds
 
 own-checks: own-scan-shift own-xcheck own-edge-spread own-output-hold own-idle-power
 
-own-scan-shift: $(FLOW)/final.odb $(FLOW)/scan_chains.txt
-	scripts/scan_shift_sim --database $(FLOW)/final.odb --chains $(FLOW)/scan_chains.txt
+own-scan-shift: $(FLOW)/final.odb $(FLOW)/scan_chains.txt $(FLOW)/final_slow.spef $(FLOW)/final_fast.spef
+	scripts/scan_shift_sim --database $(FLOW)/final.odb --chains $(FLOW)/scan_chains.txt \
+	    --spef-slow $(FLOW)/final_slow.spef --spef-fast $(FLOW)/final_fast.spef \
+	    --out build/dft/scan_shift_sim_timed
+
+# The timed simulation's bad input needs the routed database
+test-scan-shift-timed: $(FLOW)/final.odb $(FLOW)/scan_chains.txt $(FLOW)/final_slow.spef
+	tests/scripts/scan_shift_sim_bad_input.sh $(FLOW)/scan.odb $(FLOW)/scan_chains.txt build/dft/scan_shift_sim_bad \
+	    $(FLOW)/final.odb $(FLOW)/final_slow.spef
 
 own-xcheck: $(FLOW)/synth.v
 	scripts/xcheck --rtl rtl --netlist $(FLOW)/synth.v --out build/dft/xcheck_netlist

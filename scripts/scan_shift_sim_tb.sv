@@ -20,22 +20,47 @@ module scan_shift_sim_tb;
   wire  [7:0]  out_data;
   wire         out_valid;
 
+  // Board wires between the tester and the pads, with the extracted delays
+  // of the port nets in the timed mode
+  wire         dut_clk;
+  wire         dut_rst_n;
+  wire         dut_test_mode;
+  wire         dut_scan_en;
+  wire         dut_pix_clk;
+  wire  [11:0] dut_pix_data;
+  wire         dut_pix_tag;
+  wire         dut_pix_valid;
+  wire         dut_out_ready;
+  wire         dut_irq;
+  wire         dut_pix_ready;
+  wire         dut_out_clk;
+  wire  [7:0]  dut_out_data;
+  wire         dut_out_valid;
+
+  `include "scan_shift_sim_ports.svh"
+
   cottonwood dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .scan_en   (scan_en),
-    .irq       (irq),
-    .pix_clk   (pix_clk),
-    .pix_data  (pix_data),
-    .pix_tag   (pix_tag),
-    .pix_valid (pix_valid),
-    .pix_ready (pix_ready),
-    .out_clk   (out_clk),
-    .out_data  (out_data),
-    .out_valid (out_valid),
-    .out_ready (out_ready)
+    .clk       (dut_clk),
+    .rst_n     (dut_rst_n),
+    .test_mode (dut_test_mode),
+    .scan_en   (dut_scan_en),
+    .irq       (dut_irq),
+    .pix_clk   (dut_pix_clk),
+    .pix_data  (dut_pix_data),
+    .pix_tag   (dut_pix_tag),
+    .pix_valid (dut_pix_valid),
+    .pix_ready (dut_pix_ready),
+    .out_clk   (dut_out_clk),
+    .out_data  (dut_out_data),
+    .out_valid (dut_out_valid),
+    .out_ready (dut_out_ready)
   );
+
+`ifdef SDF_DELAYS
+  localparam bit TIMED = 1'b1;
+`else
+  localparam bit TIMED = 1'b0;
+`endif
 
   logic capture_window = 1'b0;
 
@@ -49,6 +74,8 @@ module scan_shift_sim_tb;
   logic capture_d       [FLOPS];
   logic captured        [FLOPS];
   logic retime_captured [CHAINS];
+  logic edge_expected   [FLOPS];
+  int   flop_chain      [FLOPS];
 
   int   compared        [CHAINS];
   int   mismatches      [CHAINS];
@@ -61,16 +88,83 @@ module scan_shift_sim_tb;
   int   shift_count     = 0;
   bit   loading         = 1'b0;
   bit   unloading       = 1'b0;
+  bit   edge_checks     = 1'b0;
+  bit   clock_window    = 1'b0;
+  real  clock_start     = 0.0;
 
   // Q of every flop (task read_flops) and D at its own edge in capture
   `include "scan_shift_sim_probes.svh"
 
+  // A timed run takes about a quarter of an hour, and stops at the last
+  // error that is shown rather than run on
   task automatic report_error(input string text);
     errors++;
     if (errors <= 20) begin
       $display("scan_shift_sim: %s", text);
     end
+    if (TIMED && errors == 20) begin
+      $display("SCAN SHIFT FAIL: stopped at %0d errors", errors);
+      $finish;
+    end
   endtask
+
+`ifdef SDF_DELAYS
+  // ==========================================================================
+  // Timed checks
+  // ==========================================================================
+  // With real delays no single instant finds every flop settled: group 3's
+  // falling edge can come after the next rise of clk at the slow corner,
+  // when the undelayed flops already take that rise. Each flop's Q is
+  // therefore compared at its own clock edge, just before it is overwritten,
+  // with the model bit saved at the tester edge that launched that clock edge.
+  bit   edge_unloaded   [FLOPS];
+
+  task automatic check_edge(input int i, input logic q);
+    if (!edge_checks || edge_expected[i] === 1'bx) begin
+      return;
+    end
+    flop_checks[flop_chain[i]]++;
+    if (unloading) begin
+      edge_unloaded[i] = 1'b1;
+    end
+    if (q !== edge_expected[i]) begin
+      flop_mismatches[flop_chain[i]]++;
+      report_error($sformatf("chain %0d at %0t: %s (order %0d) holds %b at its clock edge, expected %b",
+                      flop_chain[i], $time, flop_name[i], i - chain_start[flop_chain[i]], q, edge_expected[i]));
+    end
+  endtask
+
+  // The first two edges at every chain cell's clock pin after the rise that
+  // starts the load, against the timer's arrivals
+  `include "scan_shift_sim_timed.svh"
+
+  real  clock_time  [CLOCK_PINS][2];
+  bit   clock_level [CLOCK_PINS][2];
+  int   clock_edges [CLOCK_PINS];
+
+  task automatic clock_edge(input int pin, input logic level);
+    if (clock_window && clock_edges[pin] < 2) begin
+      clock_time[pin][clock_edges[pin]]  = $realtime - clock_start;
+      clock_level[pin][clock_edges[pin]] = level;
+      clock_edges[pin]++;
+    end
+  endtask
+
+  task automatic write_clock_edges;
+    string path;
+    int    file;
+    if (!$value$plusargs("clock_file=%s", path)) begin
+      report_error("no +clock_file for the clock arrivals");
+      return;
+    end
+    file = $fopen(path, "w");
+    for (int pin = 0; pin < CLOCK_PINS; pin++) begin
+      $fdisplay(file, "%0d %0d %.4f %0d %.4f %0d", pin, clock_edges[pin], clock_time[pin][0], clock_level[pin][0],
+                clock_time[pin][1], clock_level[pin][1]);
+    end
+    $fclose(file);
+  endtask
+`endif
 
   // ==========================================================================
   // Chain model
@@ -89,7 +183,8 @@ module scan_shift_sim_tb;
         int i;
         i = chain_start[k] + p;
         if (falling_edge[i] == fall) begin
-          chain_model[i] = (p == 0) ? pix_data[k] : chain_model[i - 1];
+          edge_expected[i] = chain_model[i];
+          chain_model[i]   = (p == 0) ? pix_data[k] : chain_model[i - 1];
         end
       end
     end
@@ -125,7 +220,7 @@ module scan_shift_sim_tb;
         i = chain_start[k] + p;
         if (chain_model[i] === 1'bx) begin
           unknown++;
-        end else begin
+        end else if (!TIMED) begin
           flop_checks[k]++;
           if (flop_q[i] !== chain_model[i]) begin
             flop_mismatches[k]++;
@@ -191,6 +286,10 @@ module scan_shift_sim_tb;
   task automatic shift_cycle;
     int offset;
     offset = 5 + shift_count % 11;
+    if (loading && shift_count == 0) begin
+      clock_start  = $realtime;
+      clock_window = 1'b1;
+    end
     shift_count++;
     clk = 1'b1;
     model_edge(1'b0);
@@ -204,6 +303,11 @@ module scan_shift_sim_tb;
     #9.5;
     check_flops();
     #0.5;
+`ifdef SDF_DELAYS
+    if (loading && shift_count == 3) begin
+      write_clock_edges();
+    end
+`endif
   endtask
 
   // clk stays low for a full period before and after every scan_en edge
@@ -223,6 +327,10 @@ module scan_shift_sim_tb;
   // One capture pulse with scan_en low; falling-edge flops take D at the fall
   task automatic capture_cycle;
     int changed_total;
+    edge_checks = 1'b0;
+    for (int i = 0; i < FLOPS; i++) begin
+      edge_expected[i] = 1'bx;
+    end
     read_flops();
     for (int i = 0; i < FLOPS; i++) begin
       capture_d[i] = flop_q[i];
@@ -300,7 +408,13 @@ module scan_shift_sim_tb;
     end
     void'($urandom(seed));
     for (int i = 0; i < FLOPS; i++) begin
-      chain_model[i] = 1'bx;
+      chain_model[i]   = 1'bx;
+      edge_expected[i] = 1'bx;
+    end
+    for (int k = 0; k < CHAINS; k++) begin
+      for (int p = 0; p < chain_length[k]; p++) begin
+        flop_chain[chain_start[k] + p] = k;
+      end
     end
     for (int k = 0; k < CHAINS; k++) begin
       retime_model[k]    = 1'bx;
@@ -319,10 +433,14 @@ module scan_shift_sim_tb;
     #100;
 
     // Load, then push the load out with a second pattern
-    loading = 1'b1;
+    loading     = 1'b1;
+    edge_checks = 1'b1;
     change_scan_enable(1'b1);
     repeat (2 * LONGEST + 2) begin
       shift_cycle();
+    end
+    if (TIMED) begin
+      #40;
     end
     loading = 1'b0;
 
@@ -338,10 +456,14 @@ module scan_shift_sim_tb;
     // Capture, then unload against the values read after capture
     change_scan_enable(1'b0);
     capture_cycle();
-    unloading = 1'b1;
+    unloading   = 1'b1;
+    edge_checks = 1'b1;
     change_scan_enable(1'b1);
     repeat (LONGEST + 1) begin
       shift_cycle();
+    end
+    if (TIMED) begin
+      #40;
     end
     unloading = 1'b0;
     report_phase("unload");
@@ -352,6 +474,30 @@ module scan_shift_sim_tb;
         report_error($sformatf("chain %0d: %0d of %0d captured values strobed", k, unload_strobes[k], chain_length[k] + 1));
       end
     end
+
+`ifdef SDF_DELAYS
+    // Every flop with a known captured value was seen to hold it at its
+    // first unload edge
+    for (int k = 0; k < CHAINS; k++) begin
+      int seen;
+      int known;
+      seen  = 0;
+      known = 0;
+      for (int p = 0; p < chain_length[k]; p++) begin
+        int i;
+        i = chain_start[k] + p;
+        if (captured[i] !== 1'bx) begin
+          known++;
+          seen += edge_unloaded[i];
+        end
+      end
+      $display("scan_shift_sim: unload  chain %0d: %0d of %0d known captured values held at the flop's clock edge",
+               k, seen, known);
+      if (seen != known) begin
+        report_error($sformatf("chain %0d: %0d known captured values not checked at their flop", k, known - seen));
+      end
+    end
+`endif
 
     if (errors == 0) begin
       $display("SCAN SHIFT PASS");

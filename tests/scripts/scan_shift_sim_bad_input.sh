@@ -9,7 +9,15 @@ database=${1:-build/flow/scan.odb}
 chains=${2:-build/flow/scan_chains.txt}
 out=${3:-build/dft/scan_shift_sim_bad}
 
-for file in "$database" "$chains"; do
+# The timed mode is tested on a routed database and its slow-corner SPEF
+routed=${4:-}
+spef_slow=${5:-}
+
+if [ -n "$routed" ] && [ -z "$spef_slow" ]; then
+    echo "scan_shift_sim_bad_input: FAIL a routed database without its slow-corner SPEF"
+    exit 1
+fi
+for file in "$database" "$chains" ${routed:+"$routed" "$spef_slow"}; do
     if [ ! -f "$file" ]; then
         echo "scan_shift_sim_bad_input: FAIL no $file"
         exit 1
@@ -28,6 +36,11 @@ expect_failure() {
         echo "scan_shift_sim_bad_input: FAIL scan_shift_sim passed the $name input"
         exit 1
     fi
+    check_log "$name" "$pattern"
+}
+
+check_log() {
+    local name=$1 pattern=$2
     if ! grep -q "$pattern" "$out/$name.log"; then
         echo "scan_shift_sim_bad_input: FAIL the $name input stopped for another reason, see $out/$name.log"
         exit 1
@@ -110,4 +123,70 @@ EOF
 expect_failure behind_rising "$out/behind_rising.v" "$out/behind_rising_chains.txt" \
     "unload  chain [0-9]: .* [1-9][0-9]* capture mismatches"
 grep "follows rising-edge flop" "$out/behind_rising.log" | head -1
+
+# ----------------------------------------------------------------------------
+# Late clock at one flop (timed mode)
+# ----------------------------------------------------------------------------
+# The wire into the clock pin of chain 0's flop at order 100 gets 3 Mohm, a
+# resistive via in effect. That flop is then clocked a few ns after its
+# predecessor has changed and takes the new bit, a hold race that the
+# zero-delay run cannot see.
+if [ -z "$routed" ]; then
+    echo "scan_shift_sim_bad_input: the timed mode was not tested, no routed database and SPEF given"
+    echo "scan_shift_sim_bad_input: pass, every broken chain was caught"
+    exit 0
+fi
+
+python3 - "$chains" "$spef_slow" "$out/late_clock.spef" <<'PYTHON'
+import re
+import sys
+
+chain_list, spef, bad_spef = sys.argv[1:]
+flop = [fields[3] for fields in (line.split() for line in open(chain_list))
+        if len(fields) == 5 and fields[0] == "0" and fields[2] == "100"][0]
+target = f"{flop}:CLK"
+
+text = open(spef).read()
+header = text.split("*D_NET", 1)[0]
+names = dict(re.findall(r"^\*(\d+) (\S+)$", header, re.M))
+value, unit = re.search(r"^\*R_UNIT (\S+) (\w+)", header, re.M).groups()
+ohms = float(value) * {"OHM": 1.0, "KOHM": 1e3, "MOHM": 1e6}[unit]
+
+
+def node_name(node):
+    instance, _, pin = node.rpartition(":")
+    if instance.startswith("*") and instance[1:] in names:
+        instance = names[instance[1:]]
+    return re.sub(r"\\(.)", r"\1", instance) + ":" + pin
+
+
+changed = 0
+
+
+def edit(match):
+    global changed
+    head, found, resistors = match.group(0).partition("*RES")
+    lines = resistors.split("\n")
+    for number, line in enumerate(lines):
+        fields = line.split()
+        if found and len(fields) == 4 and target in (node_name(fields[1]), node_name(fields[2])):
+            lines[number] = f"{fields[0]} {fields[1]} {fields[2]} {3e6 / ohms:g}"
+            changed += 1
+    return head + found + "\n".join(lines)
+
+
+text = re.sub(r"^\*D_NET .*?^\*END$", edit, text, flags=re.M | re.S)
+if changed != 1:
+    sys.exit(f"found {changed} resistors at {target}, not 1")
+open(bad_spef, "w").write(text)
+print(f"3 Mohm into {target}")
+PYTHON
+
+if scripts/scan_shift_sim --database "$routed" --chains "$chains" --out "$out/late_clock" --corners slow \
+        --spef-slow "$out/late_clock.spef" > "$out/late_clock.log" 2>&1; then
+    echo "scan_shift_sim_bad_input: FAIL scan_shift_sim passed the late_clock input"
+    exit 1
+fi
+check_log late_clock "chain 0 at .*(order 100) holds [01] at its clock edge, expected"
+grep "clock arrivals at" "$out/late_clock.log"
 echo "scan_shift_sim_bad_input: pass, every broken chain was caught"
