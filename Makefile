@@ -168,6 +168,7 @@ test-scripts:
 	tests/scripts/xcheck_bad_input.sh
 	tests/scripts/check_shift_enable_bad_input.sh $(FLOW)/scan.odb
 	tests/scripts/spef_opens_bad_input.sh $(dir $(FLOW))checks/spef_opens
+	tests/scripts/macro_abutment_bad_input.sh $(dir $(FLOW))checks/macro_abutment_bad
 
 ci: test-model test-unit signoff-function flow-ci scan check-shift-enable signoff-early \
     test-scripts test-scan-doc
@@ -206,7 +207,7 @@ test-checks: $(FLOW)/synth.v
 # ----------------------------------------------------------------------------
 # Every stage to GDS, the sign-off command on both workloads, and the own
 # checks of what the command does not measure. Hours; not run in CI.
-.PHONY: signoff own-checks test-scan-shift-timed own-scan-shift own-xcheck own-edge-spread own-output-hold own-idle-power
+.PHONY: signoff own-checks macro-abutment test-scan-shift-timed own-scan-shift own-xcheck own-edge-spread own-output-hold own-idle-power
 
 # A failing check does not stop the others: each runs, and the target fails
 # at the end if any of them did
@@ -247,6 +248,10 @@ own-output-hold: $(FLOW)/final.odb $(FLOW)/final_slow.spef $(FLOW)/final_fast.sp
 
 own-idle-power: $(FLOW)/final.odb $(FLOW)/final_typ.spef
 	scripts/idle_power --design $(FLOW)/final.odb --spef $(FLOW)/final_typ.spef
+
+# NW.b1 markers at the abutted SRAMs, by place; about an hour on the chip
+macro-abutment: $(FLOW)/final.gds $(FLOW)/final.def
+	scripts/macro_abutment --gds $(FLOW)/final.gds --def $(FLOW)/final.def --out build/checks/macro_abutment
 
 # ----------------------------------------------------------------------------
 # Later stages

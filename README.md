@@ -86,9 +86,12 @@ each own check also on its bad input.
 | `make floorplan macros pdn place` | the physical stages, one database each |
 | `make place-timing` | placed slow-corner timing report |
 | `make check-floorplan` | holds the placed design to the floorplan targets |
-| `make scan cts route finish gds` | scan stitching and the back end |
+| `make scan cts route eco finish gds` | scan stitching and the back end, with the repair stage on extracted parasitics |
+| `make extract` | SPEF of the final database at each corner, and every mode and corner timed on them |
 | `make ci` | everything CI runs |
-| `make signoff` | every stage to GDS, the sign-off command on both workloads and the own checks, each run even when another fails (hours) |
+| `make signoff` | every stage to GDS, the sign-off command on both workloads and the own checks, each run even when another fails (hours); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make handoff` | the hand-off views in `build/handoff` (integration notes, section 8) |
+| `make pinout scan-doc` | the pinout and scan chain documents, generated from the final database |
 
 `build/` is best made a link to a folder with room (for example under
 `/var/cache`); every result is rebuilt from the committed files. Thread counts
@@ -104,11 +107,15 @@ input (`tests/scripts/`, `tests/flow/`).
 |---|---|
 | `scripts/check_floorplan.py` | utilization, halos, pad sides and order, macro orientation, layers, scan flops |
 | `scripts/check_shift_enable.tcl` | every scan flop's SE is 1 under the shift case analysis (the proof behind the shift hold cut) |
-| `scripts/scan_shift_sim` | load, capture and unload through every chain, delay lines at both corners |
+| `scripts/scan_shift_sim` | load, capture and unload through every chain, timed at both corners from the final database's extracted parasitics |
 | `scripts/xcheck` | four-state Icarus run: no control output unknown after reset |
 | `scripts/shift_edge_spread` | share of scan flops clocked in any 2 ns window in shift, fast corner |
 | `scripts/output_hold_loads` | output timing with 10 pF on out_clk and none on the data, and the reverse |
 | `scripts/idle_power` | idle against full-load standard-cell power |
+| `scripts/macro_abutment` | NW.b1 markers of the kit's wells deck at the SRAMs, sorted by macro and by gap |
+
+The shift-edge spread, output hold and idle power checks read the final
+database with the SPEF that `make extract` writes for their corner.
 
 ## Tools
 
@@ -129,5 +136,5 @@ IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `doc/` | specification, plan, integration notes, review table |
+| `doc/` | specification, plan, integration notes, review table, generated pinout and scan chain documents |
 | `runs/` | run table and records |
