@@ -184,9 +184,11 @@ The chip has full scan in eight chains and four staggered shift groups. The
 interface specification gives the chains (section 11.1), the tester timing
 (section 11.2) and the test sequence (section 11.3). The scan chain document
 (Cottonwood-MRC scan chains) lists every chain's group, lockup latch, head,
-retiming flip-flop and load and unload counts, generated from the layout's chain
-list, which names every flip-flop in shift order. The test pins are listed
-below.
+retiming flip-flop and load and unload counts, and each shift group's stagger
+tap and clock arrivals at the fast and slow corners. It is generated from the
+final database by ``make scan-doc``, and the shift order file beside it
+(``doc/scan_order.txt``) names every flip-flop in shift order. The test pins
+are listed below.
 
 .. table:: Test mode pins
 

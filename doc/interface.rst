@@ -474,9 +474,10 @@ with its retiming flip-flop:
   the flip-flop at order N - c. A bit applied at ``pix_data[k]`` reaches
   ``out_data[k]`` N + 1 shift cycles later.
 
-The chain list of a layout (``scan_chains.txt``, and the chain and group list
-generated from it) gives every chain's lockup latch, its flip-flops in shift
-order, its retiming flip-flop and its load and unload counts.
+The scan chain document (Cottonwood-MRC scan chains) and the shift order file
+beside it, both generated from the final layout, give every chain's lockup
+latch, its flip-flops in shift order, its retiming flip-flop, its load and
+unload counts and each group's clock arrivals.
 
 In test mode ``out_clk`` is the clock of shift group 2, the group of the
 output domain: it follows ``clk``, two stagger steps later while ``scan_en`` is

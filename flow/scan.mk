@@ -8,7 +8,7 @@
 SPREAD_DESIGN ?= $(FLOW)/final.odb
 SPREAD_SPEF   ?= $(FLOW)/final.spef
 
-.PHONY: scan scan-shift-sim xcheck shift-edge-spread test-dft scan-doc test-scan-doc
+.PHONY: scan scan-shift-sim xcheck shift-edge-spread test-dft scan-doc test-scan-doc test-scan-doc-final
 
 # ----------------------------------------------------------------------------
 # Shift groups and chains
@@ -38,12 +38,26 @@ shift-edge-spread: $(FLOW)/scan_chains.txt
 	scripts/shift_edge_spread --design $(SPREAD_DESIGN) --chains $(FLOW)/scan_chains.txt \
 	    $(if $(SPREAD_SPEF),--spef $(SPREAD_SPEF))
 
-# The chain and group list of the layout, and its check on bad chain lists
-scan-doc: $(FLOW)/scan_chains.txt
-	scripts/scan_chain_table --chains $(FLOW)/scan_chains.txt --out doc/scan.rst
+# Clock arrivals of the shift groups and cells of the chains, read from the
+# final database in a session a corner
+$(FLOW)/scan_arrivals.txt: $(FLOW)/final.odb $(FLOW)/final_fast.spef $(FLOW)/final_slow.spef \
+                           $(FLOW)/scan_chains.txt scripts/scan_arrivals scripts/scan_arrivals.tcl $(SDC_ALL)
+	scripts/scan_arrivals --design $(FLOW)/final.odb --chains $(FLOW)/scan_chains.txt \
+	    --spef-fast $(FLOW)/final_fast.spef --spef-slow $(FLOW)/final_slow.spef --out $@
 
+# The chain and group list with the full shift order beside it;
+# SCAN_DOC_RUN names the run of the final database in the document
+scan-doc: $(FLOW)/scan_chains.txt $(FLOW)/scan_arrivals.txt
+	scripts/scan_chain_table --chains $(FLOW)/scan_chains.txt --arrivals $(FLOW)/scan_arrivals.txt \
+	    --out doc/scan.rst --order doc/scan_order.txt $(if $(SCAN_DOC_RUN),--source "$(SCAN_DOC_RUN)")
+
+# Without arrivals, as in CI, the check writes a stand-in from the chain list
 test-scan-doc: $(FLOW)/scan_chains.txt
 	tests/scripts/scan_chain_table_bad_input.sh $(FLOW)/scan_chains.txt $(dir $(FLOW))checks/scan_chain_table_bad
+
+test-scan-doc-final: $(FLOW)/scan_chains.txt $(FLOW)/scan_arrivals.txt
+	tests/scripts/scan_chain_table_bad_input.sh $(FLOW)/scan_chains.txt $(dir $(FLOW))checks/scan_chain_table_final \
+	    $(FLOW)/scan_arrivals.txt
 
 # Each check must fail on its bad input
 test-dft: $(FLOW)/scan.odb test-scan-doc

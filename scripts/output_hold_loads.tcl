@@ -55,29 +55,8 @@ if {[catch {
     # Timing views of one corner
     # ------------------------------------------------------------------------
     source $root/flow/settings.tcl
-    switch $corner {
-        slow {
-            set libraries [concat [list $stdcell_slow $io_slow] $sram_slow]
-        }
-        fast {
-            # The kit's SRAMs have a fast view at -55 C only
-            set libraries [list \
-                [string map {slow_1p08V_125C fast_1p32V_m40C} $stdcell_slow] \
-                [string map {slow_1p08V_3p0V_125C fast_1p32V_3p6V_m40C} $io_slow]]
-            foreach library $sram_slow {
-                lappend libraries [string map {slow_1p08V_125C fast_1p32V_m55C} $library]
-            }
-        }
-        default {
-            error "unknown corner $corner"
-        }
-    }
-    foreach library $libraries {
-        if {![file exists $library]} {
-            error "missing Liberty view $library"
-        }
-        read_liberty $library
-    }
+    source $root/scripts/corner_libraries.tcl
+    read_corner_libraries $corner
 
     # ------------------------------------------------------------------------
     # Design, constraints and wires
