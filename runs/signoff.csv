@@ -12,13 +12,14 @@ cottonwood,bench_workload_start_ns,213.71
 cottonwood,cell_area_um2,794616
 cottonwood,core_area_um2,2.7116e+06
 cottonwood,die_area_um2,6.18517e+06
-cottonwood,excepted_endpoints,6396
-cottonwood,exceptions,24
-cottonwood,hold_slack_ns,-2.37112
+cottonwood,excepted_endpoints,6379
+cottonwood,exceptions,25
+cottonwood,hold_slack_ns,0.063104
 cottonwood,max_delays_ns,8.333
+cottonwood,multicycles,0
 cottonwood,period_ns,8.333
 cottonwood,power_mw,73.8282
-cottonwood,setup_slack_ns,-1.87437
+cottonwood,setup_slack_ns,0.205867
 cottonwood,synth_cells,31537
 cottonwood,timed_endpoints,36113
 cottonwood,wire_length_um,2.12433e+06
