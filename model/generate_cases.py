@@ -454,8 +454,45 @@ value then changes a mask bit.
     return Case("luma", words, description)
 
 
+def case_narrow():
+    width, strips = 16, 32
+    words = page_setup(width, strips)
+    words += block_order(image(width, 8 * strips, lambda x, y: mixed_pixel(x * 5 + 1, y, 12)), width)
+    description = """
+Narrow page, W 16, S 32, of mixed content. Every strip holds two blocks, so
+every second block ends a strip. Sent while the host stalls the output for
+long spells, the stream backs up to the pixel port with the blocks on both
+sides of a strip boundary waiting to be segmented.
+"""
+    return Case("narrow", words, description)
+
+
+def case_dots():
+    width, strips = 2048, 2
+
+    def source(x, y):
+        if y < 8:
+            return WHITE
+        if y == 8:
+            return BLACK
+        if y == 9:
+            return BLACK if mix(47, x, y) % 4 < 3 else WHITE
+        return BLACK if mix(32, x, y) % 700 == 0 else WHITE
+
+    words = page_setup(width, strips)
+    words += block_order(image(width, 8 * strips, source), width)
+    description = """
+Sparse dots, W 2048, S 2. The first strip is white paper. The second holds a
+black line, a line of random dots with three pixels in four black, and white
+paper with isolated black pixels, about one in 700. The white paper takes the
+all-white context to its most skewed states, so an isolated pixel is coded
+with a renormalization long enough to emit two bytes in one decision.
+"""
+    return Case("dots", words, description)
+
+
 CASES = (case_halftone, case_text, case_pages, case_short_tall, case_status,
-         case_contexts, case_small, case_luma)
+         case_contexts, case_small, case_luma, case_narrow, case_dots)
 
 
 def build_cases(names=None):

@@ -16,7 +16,8 @@ from model.generate_cases import build_cases  # noqa: E402
 from model.page_control import run  # noqa: E402
 
 CASES_DIRECTORY = REPOSITORY / "tests" / "cases"
-CASE_NAMES = ("halftone", "text", "pages", "short_tall", "status", "contexts", "small", "luma")
+CASE_NAMES = ("halftone", "text", "pages", "short_tall", "status", "contexts", "small", "luma", "narrow",
+              "dots")
 
 
 @pytest.fixture(scope="session")
