@@ -145,13 +145,13 @@ been run on the design; the runs are recorded in ``runs/``.
      - serious
      - The tester applies inputs 5 to 15 ns after the ``clk`` edge in shift and capture, and the trees behind the test muxes are balanced to the core's within 1.2 ns.
      - Capture and shift hold and setup at both corners in the sign-off run; the scan shift simulation driving inputs 5 to 15 ns after the edge.
-     - simulation only; sign-off run follows
+     - yes, run 008
    * - 21
      - Late groups miss the scan-out strobe: group 3's chain ends are clocked about 19.7 ns after the pin at slow and the 16 mA pad takes 4.9 ns into 10 pF, so ``out_data[6]`` missed the strobe by 1.35 ns.
      - serious
      - A retiming flop on the undelayed ``clk`` at every scan-out, beside the east pads; every chain is one flop longer.
      - Shift output setup at the slow corner in the sign-off run; the scan shift simulation through the retiming flops.
-     - simulation only; sign-off run follows
+     - yes, run 008
    * - 22
      - Mixed-edge run inside chain 6 loses a capture: the falling-edge pixel capture flops followed a rising-edge flop, whose captured value was overwritten on the first unload edge before the falling flop sampled it.
      - minor

@@ -298,6 +298,11 @@ that called for it. They leave the outline unchanged.
      - Sign-off run of run 007, shift mode, slow corner: ``out_data[6]`` output setup -1.354 ns, group 3 chain ends clocked 19.7 ns after the pin
      - ``rtl/scan_control.sv``
 
+A second change was held in reserve for the func setup misses of run 007: a
+register copy of the mask buffer's read select beside each group of its loads.
+It was not made, because the ECO stage of run 008 closed those paths on the
+frozen RTL (sign-off func setup +0.206 ns at the slow corner).
+
 8. Power
 ========
 
