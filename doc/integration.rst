@@ -10,8 +10,8 @@ Cottonwood-MRC is delivered as a complete chip: a 2,487 um square die in IHP
 SG13G2 with 13 pads on each side, seal ring and fill, which sign-off takes flat
 as the single level ``cottonwood``. These notes give what a board or package
 designer, a test engineer and a chip integrator need beyond the interface
-specification. Figures measured on a layout name their run. Run 007 built the
-frozen RTL to GDS, and its figures will be replaced by those of later runs.
+specification. Figures measured on a layout name their run. Run 008 is the
+layout that was signed off (runs/008_eco_closure.rst).
 
 1. Pinout
 =========
@@ -52,7 +52,7 @@ The die is 2,487 um square (6,185,169 um2). The outline was frozen with the
 RTL, and the locked limits cap the die area at that value. The ring is built
 inwards from the die edge as the table below gives it.
 
-.. table:: Die and ring (floorplan settings and report, run 007)
+.. table:: Die and ring (floorplan settings and report, run 008)
 
    ================================ ==========================================
    Item                             Value
@@ -76,7 +76,7 @@ inwards from the die edge as the table below gives it.
 Every bond pad is joined to its pad cell on each of its metals across the 7 um
 gap. The abstract LEF of the hand-off (section 8) gives the bond pads as pins on
 TopMetal2. The seal ring and the metal, Activ and GatPoly fill are in the GDS
-(run 007).
+(run 008).
 
 3. Supplies
 ===========
@@ -102,21 +102,23 @@ and enter at the ``iovdd`` and ``iovss`` pads on the west, north and south
 sides.
 
 Power and static IR drop were measured by the sign-off command on two workloads
-of run 007 at the typical corner: the halftone page at 120 MHz, and scan shift
-with random chain data at the tester's 40 ns clock. The IR check feeds the core
-rails at the ten core supply pads alone, and its limit is 1.6% per rail (2% at
-1.25 times the heavier workload's power). Core current is the power over 1.2 V,
-and the current per pad pair assumes that the five pairs share it evenly.
+of run 008 at the typical corner, from simulated activity on the final
+netlist: the halftone page at 120 MHz, and scan shift with random chain data at
+the tester's 40 ns clock. The IR check feeds the core rails at the ten core
+supply pads alone, and its limit is 1.6% per rail (2% at 1.25 times the heavier
+workload's power). Core current is the power less the pad cells' share, over
+1.2 V, and the current per pad pair assumes that the five pairs share it
+evenly.
 
-.. table:: Power, current and static drop (sign-off power and IR runs, run 007)
+.. table:: Power, current and static drop (sign-off power and IR runs, run 008)
 
-   ================= ========= ============ ============== ======= =======
-   Workload          Power     Core current Per core pair  Drop    Drop
-                                                           on VDD  on VSS
-   ================= ========= ============ ============== ======= =======
-   halftone page     73.83 mW  61.5 mA      12.3 mA        0.65%   0.81%
-   scan shift        27.56 mW  23.0 mA      4.59 mA        0.190%  0.237%
-   ================= ========= ============ ============== ======= =======
+   ================= ========= ========= ============ ============== ======= =======
+   Workload          Power     Pad cells Core current Per core pair  Drop    Drop
+                                                                     on VDD  on VSS
+   ================= ========= ========= ============ ============== ======= =======
+   halftone page     74.05 mW  9.66 mW   53.7 mA      10.7 mA        0.66%   0.83%
+   scan shift        27.83 mW  7.68 mW   16.8 mA      3.36 mA        0.193%  0.242%
+   ================= ========= ========= ============ ============== ======= =======
 
 The pad ring's own supply current was not measured, since the IR check leaves
 out the pads' own current.
@@ -140,9 +142,9 @@ separately, ``out_clk`` included, and with the inputs driven by a 16 mA output
 pad of the same kind. ``out_clk`` and the data it clocks must still be routed
 with matched lengths, because output hold is held against the clock at the pin
 and any board skew between them comes out of that margin. The project's output
-check gave +0.292 ns of hold at the fast corner with 10 pF on ``out_clk`` and
-none on the data, and +1.463 ns of setup at the slow corner with the loads the
-other way round (run 007, wires estimated from placement).
+check, with 10 pF on ``out_clk`` and none on the data and the other way round,
+gave at worst +0.265 ns of hold at the fast corner and +1.696 ns of setup at the
+slow corner (run 008, extracted wires).
 
 The port timing is summarized below. The interface specification (sections 2.3,
 8 and 11.2) is the authority for every figure.
@@ -213,23 +215,28 @@ context state SRAM on that of half B, each 2.18 um from its neighbour (macro
 placement report). In run 007 the kit's wells deck reported 645 NW.b1 markers
 at these SRAMs. The project's check ``scripts/macro_abutment`` runs the deck's
 NWell table on a layout and on each macro's own GDS, and places every marker
-against the macro outlines. Its results for run 007 are given below.
+against the macro outlines (``make macro-abutment``). Its results are given
+below.
 
-.. table:: NW.b1 markers at the SRAMs (``scripts/macro_abutment``, run 007)
+.. table:: NW.b1 markers at the SRAMs (``scripts/macro_abutment``)
 
-   ================================= ======= =======================================
-   Layout                            Markers Place
-   ================================= ======= =======================================
-   merged chip GDS                   0
-   each SRAM macro's own GDS, alone  0
-   sign-off's DRC input              645     inside one macro each: line buffer 258,
-                                             mask tail A 258, mask tail B 129
-   ================================= ======= =======================================
+   ================================= ======= ======= =======================================
+   Layout                            Run 007 Run 008 Place
+   ================================= ======= ======= =======================================
+   merged chip GDS                   0       0
+   each SRAM macro's own GDS, alone  0       0
+   sign-off's DRC input              645     645     run 007: inside one macro each, line
+                                                     buffer 258, mask tail A 258, mask
+                                                     tail B 129; run 008: not sorted
+   ================================= ======= ======= =======================================
 
-Every marker came from the copy of the layout that sign-off's DRC reads, in
-which the SRAMs are black boxes, and none lies across a gap between abutted
-macros. The merged chip has none, so the
-abutment adds no NW.b1 fault.
+In run 007 every marker came from the copy of the layout that sign-off's DRC
+reads, in which the SRAMs are black boxes, and none lay across a gap between
+abutted macros. The merged chip of either run has none, so the abutment adds no
+NW.b1 fault. In run 008 sign-off's wells deck again reported 645 NW.b1 markers
+on its DRC input, which its verdict does not count. They were not sorted by
+place, because the check could not match the black boxes of that copy to the
+layout's macro instances.
 
 8. Hand-off views
 =================

@@ -121,3 +121,48 @@ stage did not produce the figure.
      - --
      - 0
      - 794,616
+   * - 008
+     - retiming flops, test clock taps, pixel clock halves balanced
+     - clock tree
+     - -0.298
+     - -0.908
+     - -0.094
+     - --
+     - --
+     - 787,060
+   * - 008
+     - retiming flops to detailed routing
+     - routing
+     - -1.112 (global route)
+     - --
+     - -0.086 (slow)
+     - 0
+     - 0
+     - --
+   * - 008
+     - ECO stage on extracted parasitics, two rounds
+     - ECO
+     - +0.122 (flow extraction)
+     - 0.000
+     - +0.049
+     - --
+     - 0
+     - 790,244
+   * - 008
+     - full sign-off on run 008, pending list empty
+     - sign-off
+     - +0.206
+     - 0.000
+     - +0.063
+     - 0
+     - 0
+     - 790,244
+   * - 008
+     - release run of release 1.0 (22c331e)
+     - sign-off (release)
+     - +0.206
+     - 0.000
+     - +0.063
+     - 0
+     - 0
+     - 790,244

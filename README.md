@@ -12,64 +12,77 @@ coded mask bytes to the host as one packet stream. It is built in IHP SG13G2 at
 120 MHz with eight SRAM macros and a 52-pad ring, and sign-off takes it flat as
 the single level `cottonwood`.
 
-<img src="runs/images/007_routed.png" width="320" alt="routed chip of run 007">
+<img src="runs/images/008_routed.png" width="320" alt="routed chip of run 008">
 
-The chip is **not signed off**. The frozen RTL builds from the committed files
-to a routed, sealed and filled GDS (run 007). The sign-off run on that GDS
-passed 24 checks, LVS, equivalence, gate-level simulation, power and IR drop
-among them, and its two failures were stale rows of `signoff/pending`, since
-removed. DRC passed once the fill was streamed out again on the manufacturing
-grid. Timing, clocks and electrical limits are open, each with its figure in
-`signoff/pending`.
+The chip is **signed off**. Release 1.0 is commit 22c331e: at that commit the
+sign-off command's release run (`signoff run signoff/cottonwood.toml
+--release`) on run 008's layout ended SIGNOFF PASS, with DRC and LVS on the same
+GDS, and `signoff/pending` is empty. `make signoff` on the same layout at
+bb2a121 also ended SIGNOFF PASS. The layout comes from one flow run, from
+synthesis through the ECO stage on extracted parasitics to a sealed and filled
+GDS (run 008).
 
 ## Targets and results
 
 The targets are the requirements' and stand in `signoff/cottonwood.limits.toml`.
-Each result names the run that gave it; run records are in `runs/`.
+Each result names the run and commit that gave it; run records are in `runs/`.
+Run 008 built its layout at commits 505ab51 and 27a05c4, whose stage inputs are
+the same as those of every later commit. Its release run was made at 22c331e;
+the shift workload and the own checks ran at bb2a121, which differs from
+22c331e only in the recorded figures.
 
-| Target | Required | Result | Run |
+| Target | Required | Result | Run, commit |
 |---|---|---|---|
-| Sustained input rate | 50 Mpixel/s | 50.000 Mpixel/s | sign-off bench check, `workload` run |
-| Size | about 31,000 instances | 31,565 synthesized, 6,689 flops | runs/007 |
-| Core clock, setup at slow corner | 8.333 ns | -1.874 ns at sign-off (35 endpoints) | runs/007 |
-| Hold at fast and slow corners | met | -0.305 ns slow, -0.127 ns fast at sign-off (2 and 4 endpoints) | runs/007 |
-| Setup and hold in shift | met | hold met; output setup -1.354 ns (group 3 chain ends) | runs/007 |
-| Hold in capture | met | -2.371 ns (83 input endpoints) | runs/007 |
-| Output hold, 0 to 10 pF on each pin | met | +0.292 ns fast with 10 pF on out_clk only | `scripts/output_hold_loads`, runs/007, wires estimated |
-| Square die, 13 pads a side | from 54% utilization | 2,487 um die frozen at RTL freeze, 53.94% at floorplan, 59.62% final | runs/007 |
-| Seal ring and fill | present | in the GDS | runs/007 |
-| Signals on Metal1 to Metal5 | yes | routed on Metal2 to Metal5 | runs/007 |
-| Shift edges in any 2 ns window | at most 30% | 25.0% | `scripts/shift_edge_spread`, runs/007, wires estimated |
-| Idle standard-cell power | at most 15% of full load | 8.97% (4.834 mW against 53.90 mW) | `scripts/idle_power`, runs/007, wires estimated |
-| Static IR drop per rail | at most 1.6% at the heavier workload's power | 0.81% (halftone workload, 73.83 mW), 0.237% (shift workload, 27.56 mW) | runs/007 |
+| Sustained input rate | 50 Mpixel/s | 50.000 Mpixel/s | sign-off bench check, `workload` run, run 008, 22c331e |
+| Size | about 31,000 instances | 31,590 synthesized, 6,689 scan flops and 8 retiming flops | run 008, 505ab51 |
+| Core clock, setup at slow corner | 8.333 ns | +0.206 ns at sign-off | run 008, 22c331e |
+| Hold at fast and slow corners | met | +0.063 ns fast, +0.101 ns slow at sign-off | run 008, 22c331e |
+| Setup and hold in shift | met | setup +4.059 ns, hold +0.067 ns (worst corners) | run 008, 22c331e |
+| Setup and hold in capture | met | setup +1.540 ns, hold +0.063 ns (worst corners) | run 008, 22c331e |
+| Clock ports and slew | sign-off limits | port registers within 0.793 ns of their mean (capture, limit 1.2), 0.309 ns (pix_clk, limit 0.6); clock pin slew 98.9 ps (limit 150) | run 008, 22c331e |
+| Output hold, 0 to 10 pF on each pin | met | +0.265 ns fast hold, +1.696 ns slow setup, at worst over 10 pF on out_clk or on the data | `scripts/output_hold_loads`, run 008, extracted wires |
+| Square die, 13 pads a side | from 54% utilization | 2,487 um die frozen at RTL freeze, 53.94% at floorplan, 59.46% final | run 008, 27a05c4 |
+| Seal ring and fill | present | in the GDS; DRC and LVS pass on it in one run | run 008, 22c331e |
+| Signals on Metal1 to Metal5 | yes | routed on Metal2 to Metal5 | run 008, 27a05c4 |
+| Shift edges in any 2 ns window | at most 30% | 25.0% (1,672 of 6,689 scan flops), fast corner | `scripts/shift_edge_spread`, run 008, extracted wires |
+| Idle standard-cell power | at most 15% of full load | 8.97% (4.834 mW against 53.90 mW); run 008's check had not finished when this was written | `scripts/idle_power`, run 007, wires estimated |
+| Static IR drop per rail | at most 1.6% at the heavier workload's power | 0.83% (halftone workload, 74.05 mW), 0.242% (shift workload, 27.83 mW) | run 008, 22c331e and bb2a121 |
 
 ## Status
 
 Closed:
 
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`), integration
-  notes and the review table (`doc/design_review.rst`).
+  notes (`doc/integration.rst`), review table (`doc/design_review.rst`), and
+  the pinout and scan chain documents generated from the final database
+  (`doc/pinout.rst`, `doc/scan.rst`, `doc/scan_order.txt`).
 - Reference model with an independent decoder (`model/`), generated cases
   (`tests/cases/`).
-- The whole RTL, hand-written for 8.333 ns (`rtl/`), frozen with the outline
-  (plan, section 7.1), and the self-checking testbench (`tb/`): all twelve runs
-  pass under the sign-off command's bench check, and the coverage and mutant
-  checks pass.
+- The RTL (`rtl/`), frozen with the outline and changed once after the freeze
+  for the retiming flops (plan, section 7.1), and the self-checking testbench
+  (`tb/`).
 - Flow to GDS: synthesis, pad ring, macros, power grid, placement, scan
-  stitching into four balanced shift groups, clock tree, routing, fill, seal
-  ring and stream-out.
-- In run 007's sign-off: RTL against netlist, equivalence, gate-level
-  simulation, LVS, crossings, routing, antenna, grid, power and IR drop on
-  both workloads, and DRC on the GDS streamed again with the fill on the grid.
-- The own checks all pass on run 007's database.
+  stitching into four balanced shift groups, clock tree, routing, the ECO stage
+  on extracted parasitics, fill, seal ring and stream-out, and the hand-off
+  views (`make handoff`).
+- Run 008's sign-off: every check of the release run passed, slack, clocks
+  and electrical limits at every mode and corner among them (`runs/008_eco_closure.rst`).
+- Own checks on run 008's final database with extracted wires: the timed scan
+  shift simulation at both corners, the four-state reset check, shift-edge
+  spread and output hold all pass.
 
 Open:
 
-- Timing: func setup and hold, shift output setup at the group 3 chain ends,
-  capture hold at the inputs; clock port skew and slew; electrical limits.
-  Each stands in `signoff/pending` with its figure and cause, and
-  runs/007 gives the fixes planned for them.
-- The hand-off views (LEF, Liberty, SPEF) are not written by the flow yet.
+`signoff/pending` is empty. Outside the sign-off items:
+
+- One mutant of the clock control (the line buffer's SRAM clock left running
+  in shift) survives both draws; no output shows it, so it has no test.
+- The Liberty hand-off views have no arcs for `out_data`, `out_valid` and
+  `out_ready`, which are timed against a clock generated inside the chip
+  (integration notes, section 8).
+- The release run leaves out the kit's extra DRC rules, as the sign-off
+  command does at a release of this size; the full run at bb2a121 ran them
+  and passed.
 
 ## Building and testing
 
