@@ -176,8 +176,9 @@ must be synchronized by the host.
 Between pages ``clk`` keeps running, and root clock gates stop the segmenter,
 the mask buffer data path, the context former, the coder and the packetizer, so
 a page start word wakes the chip within a few cycles. Idle standard-cell power
-is 4.834 mW against 53.90 mW at full load, or 8.97% with a limit of 15% (the
-project's idle power check, run 007, wires estimated from placement).
+is 6.387 mW against 61.75 mW at full load, or 10.34% with a limit of 15% (the
+project's idle power check on run 008's final database, wires extracted at the
+typical corner).
 
 6. Test
 =======

@@ -229,7 +229,8 @@ the fix that closed it.
 
 The own checks ran on run 008's final database with the SPEF that ``make
 extract`` wrote for their corner, from the worktree at bb2a121 (``make -k
-own-checks``).
+own-checks``); idle power, which had not ended there, ran again at fa096bd on
+the same final database.
 
 .. table:: Own checks of run 008
 
@@ -245,12 +246,25 @@ own-checks``).
                             (1,672 of 6,689, fast corner)
    output hold, 10 pF       +0.265 ns fast hold (out_valid), +1.696 ns slow   pass
                             setup (out_data[6]), at worst over both loadings
-   idle power               not finished: a first run was stopped when two    open
-                            copies wrote the same activity file, and the
-                            second had not ended at hand-in
+   idle power               6.387 mW idle against 61.75 mW at full load,      pass
+                            10.34% (limit 15%), typical corner; ran at
+                            fa096bd (the command of ``make
+                            own-idle-power``, 1,952 s)
    NW.b1 at the SRAMs       0 markers in the merged GDS and in each macro     pass
                             alone (``make macro-abutment``)
    ======================== ================================================= ======
+
+The idle power check printed (typical corner, standard cells only)::
+
+   load standard cells 61.7452 mW (sequential 30.7959, combinational 2.6190, clock network 28.3303)
+   idle standard cells 6.3867 mW (sequential 2.4244, combinational 0.2465, clock network 3.7159)
+   full load test=workload 214 to 2457814 ns, 61.7452 mW, clk 589848 edges
+   idle test=idle 49420 to 69420 ns, 6.3867 mW, clk 4800 edges
+   ratio 10.34% against the limit of 15%
+
+Run 007, with wires estimated from placement, gave 4.834 mW against 53.90 mW
+(8.97%). The extracted wires raise both windows; 3.72 mW of the idle window is
+the clock network.
 
 The shift workload (``signoff/cottonwood-shift.toml --only power,ir``, at
 bb2a121) draws 27.83 mW, 7.68 mW of it in the pad cells, and its static drop

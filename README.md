@@ -29,7 +29,8 @@ Each result names the run and commit that gave it; run records are in `runs/`.
 Run 008 built its layout at commits 505ab51 and 27a05c4, whose stage inputs are
 the same as those of every later commit. Its release run was made at 22c331e;
 the shift workload and the own checks ran at bb2a121, which differs from
-22c331e only in the recorded figures.
+22c331e only in the recorded figures, except idle power, which ran at fa096bd
+on the same final database.
 
 | Target | Required | Result | Run, commit |
 |---|---|---|---|
@@ -45,7 +46,7 @@ the shift workload and the own checks ran at bb2a121, which differs from
 | Seal ring and fill | present | in the GDS; DRC and LVS pass on it in one run | run 008, 22c331e |
 | Signals on Metal1 to Metal5 | yes | routed on Metal2 to Metal5 | run 008, 27a05c4 |
 | Shift edges in any 2 ns window | at most 30% | 25.0% (1,672 of 6,689 scan flops), fast corner | `scripts/shift_edge_spread`, run 008, extracted wires |
-| Idle standard-cell power | at most 15% of full load | 8.97% (4.834 mW against 53.90 mW); run 008's check had not finished when this was written | `scripts/idle_power`, run 007, wires estimated |
+| Idle standard-cell power | at most 15% of full load | 10.34% (6.387 mW against 61.75 mW) | `scripts/idle_power`, run 008, extracted wires, fa096bd |
 | Static IR drop per rail | at most 1.6% at the heavier workload's power | 0.83% (halftone workload, 74.05 mW), 0.242% (shift workload, 27.83 mW) | run 008, 22c331e and bb2a121 |
 
 ## Status
@@ -69,7 +70,7 @@ Closed:
   and electrical limits at every mode and corner among them (`runs/008_eco_closure.rst`).
 - Own checks on run 008's final database with extracted wires: the timed scan
   shift simulation at both corners, the four-state reset check, shift-edge
-  spread and output hold all pass.
+  spread, output hold and idle power all pass.
 
 Open:
 
