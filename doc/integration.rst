@@ -281,19 +281,31 @@ The views have these limits:
 - The netlists leave out cells without a signal pin (fill, decap, pad fillers
   and corners), as the netlist that sign-off compares does.
 
-No run record lists hand-off views yet, so none of them is signed off. They
-carry the open items of section 9 of the database they come from.
+``make handoff`` wrote the views of release 1.0 from run 008's final database
+(run record of run 008, section 6). They carry the open items of section 9.
 
 9. Open items
 =============
 
-The chip is not signed off. The open sign-off classes stand in
-``signoff/pending`` with their figures and the run that measured them, and the
-run record of that run gives the planned fixes:
+Run 008 is signed off: the sign-off command's release run ended SIGNOFF PASS at
+release 1.0 (commit 22c331e), ``signoff/pending`` is empty, and the project's
+own checks pass on the final database (run record of run 008, sections 3, 5
+and 6). These items stay open outside the sign-off command's verdict:
 
-- ``slack``: functional setup and hold, shift output setup at the chain ends
-  of group 3, and capture hold at the inputs.
-- ``clocks``: the spread of the ``pix_clk`` and capture port registers, and
-  clock pin slew.
-- ``electrical``: slew and capacitance limits on long nets and at the line
-  buffer SRAM's pins.
+- Antennas behind SRAM inputs. A stricter copy of the kit's antenna deck,
+  which counts a diode or a driver only once the metal up to the layer in
+  question joins it (the sign-off command's closing notes, section
+  ihp-sg13g2), marks seven gates on run 008's GDS with a cumulative metal to
+  gate ratio of 200.7 to 249.7 against the deck's 200. Five lie inside SRAM
+  macros, behind inputs of the input FIFO RAM (220.9 and 204.8) and of the
+  context state SRAM (249.7, 214.4 and 209.7); two are standard-cell inputs
+  (200.7 and 201.8). The two SRAMs' own GDS, alone, show none, so the
+  top-level wires make the ratio. The kit's deck as the sign-off command runs it passes
+  them, and the flow's antenna check, which reads the SRAMs' abstract, passes
+  them too. The next layout run should place an antenna diode beside each
+  SRAM input before global routing.
+- The Liberty views have no arcs for the pins timed against ``clk_half``
+  (section 8).
+- The release run leaves out the kit's extra DRC rules, as the sign-off
+  command does at a release of this size; the full sign-off run of run 008
+  (commit bb2a121) ran them and passed.

@@ -284,6 +284,34 @@ section 8).
 7. Not checked, and weaknesses
 ==============================
 
+- Antennas by a stricter deck. The sign-off command's closing notes (section
+  ihp-sg13g2) give a copy of the kit's antenna deck that counts a diode or a
+  driver only once the metal up to each layer joins it. It was run by hand
+  on run 008's ``final.gds`` after the run (``klayout -b -r strict.drc -rd
+  input=final.gds -rd topcell=cottonwood``, 26 minutes). It marks seven gates
+  under ``Ant.b`` (Metal3 or Metal4 up to TopMetal2), each as two gate
+  shapes:
+
+  .. table:: Gates marked by the stricter antenna deck, run 008
+
+     ==================== ========== ==========================================
+     Place (um)           Ratio      Inside
+     ==================== ========== ==========================================
+     1551.75, 1101.40     249.7      context state SRAM
+     467.20, 1449.15      220.9      input FIFO RAM
+     1537.98, 1122.60     214.4      context state SRAM
+     1367.47, 1141.60     209.7      context state SRAM
+     504.80, 1212.00      204.8      input FIFO RAM
+     1191.36, 785.40      201.8      ``sg13g2_a22oi_1`` input
+     1295.16, 1775.50     200.7      ``sg13g2_buf_1`` input
+     ==================== ========== ==========================================
+
+  The same deck on the two SRAMs' own GDS, alone, marks nothing, so the
+  top-level wires make these ratios; none of the nets has an antenna diode.
+  The kit's deck as sign-off runs it, and the flow's check on the SRAMs'
+  abstract, pass them. Not fixed in run 008; the next layout run should place
+  a diode beside each SRAM input before global routing.
+
 - The flow's Liberty (kit) and sign-off's (flow scripts' platform copy) differ
   by a revision; the flow's slack is the lower by up to 0.08 ns.
 - The stagger step measures 2.73 to 2.86 ns at the fast corner with sign-off's

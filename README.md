@@ -76,6 +76,13 @@ Open:
 
 `signoff/pending` is empty. Outside the sign-off items:
 
+- A stricter copy of the kit's antenna deck (sign-off command's closing
+  notes, section ihp-sg13g2), run by hand on run 008's GDS, marks seven gates
+  at a cumulative ratio of 200.7 to 249.7 against 200, five of them behind
+  SRAM inputs; the kit's deck that sign-off runs passes them. The fix (a diode
+  beside each SRAM input before global routing) waits for the next layout run
+  (integration notes, section 9).
+
 - One mutant of the clock control (the line buffer's SRAM clock left running
   in shift) survives both draws; no output shows it, so it has no test.
 - The Liberty hand-off views have no arcs for `out_data`, `out_valid` and
