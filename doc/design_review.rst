@@ -43,7 +43,7 @@ been run on the design; the runs are recorded in ``runs/``.
      - serious
      - TopMetal1 stripes with via stacks across the turned macros.
      - Supply check at the power grid stage in CI; sign-off grid and macros checks.
-     - yes; sign-off grid open
+     - yes; grid and macros pass in run 008's sign-off
    * - 4
      - A new width and strip count are taken while the coder still codes the previous page's last strip.
      - serious
@@ -61,13 +61,13 @@ been run on the design; the runs are recorded in ``runs/``.
      - serious
      - clk is held low one period around each scan_en edge; each group's scan enable passes that group's own delay taps.
      - Bench run ``scan`` (protocol on RTL); scan shift simulation of the final netlist at both corners.
-     - yes (run on a placed database)
+     - yes; timed from run 008's extracted parasitics, both corners pass
    * - 7
      - Shift hold from group 0 to a D pin in group 3 misses by up to 16 ns.
      - serious
      - Paths to scan flops' D pins are cut in the shift SDC only (hold, and setup since run 007), with a proof that every scan enable is 1 there.
      - Sign-off timing in shift; the scan enable proof.
-     - proof yes; timing open
+     - yes; run 008 shift setup +4.059 ns, hold +0.067 ns
    * - 8
      - A 7-byte color packet leaves an odd byte in a 16-bit FIFO word at page end.
      - minor
@@ -79,19 +79,19 @@ been run on the design; the runs are recorded in ``runs/``.
      - minor
      - Hold buffers are sized from 1.05 ns less the early SRAM clock.
      - Hold at the SRAM pins at both corners after the clock tree.
-     - open
+     - yes; run 008's sign-off hold passes at both corners, SRAM pins included
    * - 10
      - A 2.4 ns stagger step less 0.3 ns of group skew leaves 0.1 ns of window margin.
      - minor
      - Steps of 2.4 to 2.6 ns, groups matched within 0.2 ns, 2.0 ns between the last edge of one group and the first of the next.
      - Shift-edge spread script on the routed clock arrivals.
-     - script yes; routed run open
+     - yes; run 008: 25.0%, though its steps are 2.73 to 2.86 ns at fast
    * - 11
      - Output hold with a 0 ns minimum delay and 10 pF misses by 0.41 ns at the fast corner.
      - minor
      - About 0.5 ns of delay on out_data and out_valid.
      - Fast-corner hold on the output ports in sign-off.
-     - open
+     - yes; passes in run 008's sign-off
    * - 12
      - Reset released with clk stopped: the pixel side accepts words while the core is still in reset.
      - minor
@@ -133,7 +133,7 @@ been run on the design; the runs are recorded in ``runs/``.
      - minor
      - Output delays hold for any load from 0 to 10 pF per pin; the data delay is sized from the unequal-load case.
      - Own timing run with 10 pF on out_clk and no load on out_data and out_valid at the fast corner.
-     - yes; misses (pending)
+     - yes; run 008: +0.265 ns fast hold, +1.696 ns slow setup
    * - 19
      - The host cannot read the status bits or the dropped-pixel count.
      - serious
