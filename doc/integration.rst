@@ -11,7 +11,8 @@ SG13G2 with 13 pads on each side, seal ring and fill, which sign-off takes flat
 as the single level ``cottonwood``. These notes give what a board or package
 designer, a test engineer and a chip integrator need beyond the interface
 specification. Figures measured on a layout name their run. Run 008 is the
-layout that was signed off (runs/008_eco_closure.rst).
+layout that was signed off (run record of run 008); run 009 rebuilt it from a
+clean clone and signed it off again (run record of run 009).
 
 1. Pinout
 =========
@@ -281,16 +282,18 @@ The views have these limits:
 - The netlists leave out cells without a signal pin (fill, decap, pad fillers
   and corners), as the netlist that sign-off compares does.
 
-``make handoff`` wrote the views of release 1.0 from run 008's final database
-(run record of run 008, section 6). They carry the open items of section 9.
+``make handoff`` wrote the views of release 1.1 at commit e55b8d5 from run
+009's final database, which is run 008's layout rebuilt from a clean clone
+(run record of run 009). They carry the open items of section 9.
 
 9. Open items
 =============
 
-Run 008 is signed off: the sign-off command's release run ended SIGNOFF PASS at
-release 1.0 (commit 22c331e), ``signoff/pending`` is empty, and the project's
-own checks pass on the final database (run record of run 008, sections 3, 5
-and 6). These items stay open outside the sign-off command's verdict:
+The chip is signed off: the sign-off command's release run ended SIGNOFF PASS at
+release 1.1 (commit e55b8d5, run 009), ``signoff/pending`` is empty, and one
+``make signoff`` from a clean clone passed the sign-off command on both
+workloads and every own check of the project (run records of runs 008 and
+009). These items stay open outside the sign-off command's verdict:
 
 - Antennas behind SRAM inputs. A stricter copy of the kit's antenna deck,
   which counts a diode or a driver only once the metal up to the layer in
@@ -307,5 +310,5 @@ and 6). These items stay open outside the sign-off command's verdict:
 - The Liberty views have no arcs for the pins timed against ``clk_half``
   (section 8).
 - The release run leaves out the kit's extra DRC rules, as the sign-off
-  command does at a release of this size; the full sign-off run of run 008
-  (commit bb2a121) ran them and passed.
+  command does at a release of this size; the full sign-off runs of run 008
+  (commit bb2a121) and run 009 (commit fa096bd) ran them and passed.

@@ -166,3 +166,21 @@ stage did not produce the figure.
      - 0
      - 0
      - 790,244
+   * - 009
+     - clean rebuild at fa096bd, ``make signoff`` with the own checks
+     - sign-off
+     - +0.206
+     - 0.000
+     - +0.063
+     - 0
+     - 0
+     - 790,244
+   * - 009
+     - release run of release 1.1 (e55b8d5)
+     - sign-off (release)
+     - +0.206
+     - 0.000
+     - +0.063
+     - 0
+     - 0
+     - 790,244

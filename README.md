@@ -14,13 +14,16 @@ the single level `cottonwood`.
 
 <img src="runs/images/008_routed.png" width="320" alt="routed chip of run 008">
 
-The chip is **signed off**. Release 1.0 is commit 22c331e: at that commit the
+The chip is **signed off**. Release 1.1 is commit e55b8d5: at that commit the
 sign-off command's release run (`signoff run signoff/cottonwood.toml
---release`) on run 008's layout ended SIGNOFF PASS, with DRC and LVS on the same
-GDS, and `signoff/pending` is empty. `make signoff` on the same layout at
-bb2a121 also ended SIGNOFF PASS. The layout comes from one flow run, from
-synthesis through the ECO stage on extracted parasitics to a sealed and filled
-GDS (run 008).
+--release`) ended SIGNOFF PASS, with DRC and LVS on the same GDS, and
+`signoff/pending` is empty. Its layout is run 009's: a fresh clone at fa096bd
+ran `make signoff`, which rebuilt every stage from the committed files to the
+same layout as run 008 (the final DEF compares equal), ended SIGNOFF PASS with
+the kit's extra DRC rules, passed the shift workload, and passed every own
+check. Release 1.0 (22c331e) has the same layout; 1.1 adds documents brought
+up to date. The layout comes from one flow run, from synthesis through the ECO
+stage on extracted parasitics to a sealed and filled GDS.
 
 ## Targets and results
 
@@ -30,7 +33,9 @@ Run 008 built its layout at commits 505ab51 and 27a05c4, whose stage inputs are
 the same as those of every later commit. Its release run was made at 22c331e;
 the shift workload and the own checks ran at bb2a121, which differs from
 22c331e only in the recorded figures, except idle power, which ran at fa096bd
-on the same final database.
+on the same final database. Run 009 (`make signoff` from a clean clone at
+fa096bd, `runs/009_clean_signoff.rst`) gave every figure below again, equal to
+the last digit.
 
 | Target | Required | Result | Run, commit |
 |---|---|---|---|
@@ -42,7 +47,7 @@ on the same final database.
 | Setup and hold in capture | met | setup +1.540 ns, hold +0.063 ns (worst corners) | run 008, 22c331e |
 | Clock ports and slew | sign-off limits | port registers within 0.793 ns of their mean (capture, limit 1.2), 0.309 ns (pix_clk, limit 0.6); clock pin slew 98.9 ps (limit 150) | run 008, 22c331e |
 | Output hold, 0 to 10 pF on each pin | met | +0.265 ns fast hold, +1.696 ns slow setup, at worst over 10 pF on out_clk or on the data | `scripts/output_hold_loads`, run 008, extracted wires |
-| Square die, 13 pads a side | from 54% utilization | 2,487 um die frozen at RTL freeze, 53.94% at floorplan, 59.46% final | run 008, 27a05c4 |
+| Square die, 13 pads a side | from 54% utilization | 2,487 um die frozen at RTL freeze (53.94% then); 53.97% at floorplan with the retiming flops, 59.46% final | run 008, 27a05c4; run 009 |
 | Seal ring and fill | present | in the GDS; DRC and LVS pass on it in one run | run 008, 22c331e |
 | Signals on Metal1 to Metal5 | yes | routed on Metal2 to Metal5 | run 008, 27a05c4 |
 | Shift edges in any 2 ns window | at most 30% | 25.0% (1,672 of 6,689 scan flops), fast corner | `scripts/shift_edge_spread`, run 008, extracted wires |
@@ -71,6 +76,10 @@ Closed:
 - Own checks on run 008's final database with extracted wires: the timed scan
   shift simulation at both corners, the four-state reset check, shift-edge
   spread, output hold and idle power all pass.
+- Run 009: one `make signoff` from a clean clone at fa096bd rebuilt the layout
+  and passed the sign-off command on both workloads and every own check; the
+  release run of release 1.1 at e55b8d5 passed on it
+  (`runs/009_clean_signoff.rst`).
 
 Open:
 
@@ -89,8 +98,8 @@ Open:
   `out_ready`, which are timed against a clock generated inside the chip
   (integration notes, section 8).
 - The release run leaves out the kit's extra DRC rules, as the sign-off
-  command does at a release of this size; the full run at bb2a121 ran them
-  and passed.
+  command does at a release of this size; the full runs at bb2a121 (run 008)
+  and fa096bd (run 009) ran them and passed.
 
 ## Building and testing
 
