@@ -440,9 +440,29 @@ packet of the stream is the first page start or status packet.
 ======================
 
 In functional use ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` at 1,
-every flip-flop is clocked from ``clk``, the reset synchronizers are bypassed so
-``rst_n`` drives every reset directly, and the SRAM clocks are off while
-``scan_en`` is 1.
+every flip-flop is clocked from ``clk`` and the reset synchronizers are
+bypassed, so ``rst_n`` drives every reset directly.
+
+While ``test_mode`` and ``scan_en`` are both 1, the clocks of the eight SRAM
+macros are stopped, and no clock pin of any macro in the table below has an
+edge. This keeps the random chain data away from the macros' enables and keeps
+the macros out of the shift power. With ``scan_en`` at 0, in capture as in
+functional use, the macros are clocked with the units that hold them.
+
+.. table:: SRAM clock pins stopped in shift
+
+   ================= ================================= ============
+   Instance          Kit macro                         Clock pins
+   ================= ================================= ============
+   u_mask_a_main     RM_IHPSG13_1P_512x64_c2_bm_bist   A_CLK
+   u_mask_b_main     RM_IHPSG13_1P_512x64_c2_bm_bist   A_CLK
+   u_mask_a_tail     RM_IHPSG13_1P_256x64_c2_bm_bist   A_CLK
+   u_mask_b_tail     RM_IHPSG13_1P_256x64_c2_bm_bist   A_CLK
+   u_line_buffer     RM_IHPSG13_1P_256x64_c2_bm_bist   A_CLK
+   u_context_state   RM_IHPSG13_2P_512x16_c2_bm_bist   A_CLK, B_CLK
+   u_input_fifo_ram  RM_IHPSG13_2P_256x32_c2_bm_bist   A_CLK, B_CLK
+   u_output_fifo_ram RM_IHPSG13_2P_256x16_c2_bm_bist   A_CLK, B_CLK
+   ================= ================================= ============
 
 11.1 Scan chains
 ----------------
