@@ -171,7 +171,7 @@ test-scripts:
 	tests/scripts/macro_abutment_bad_input.sh $(dir $(FLOW))checks/macro_abutment_bad
 
 ci: test-model test-unit signoff-function flow-ci scan check-shift-enable signoff-early \
-    test-scripts test-scan-doc
+    test-scripts test-scan-doc test-strict-antenna
 
 clean-flow:
 	rm -rf $(FLOW)/*.stamp $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.v $(FLOW)/*.rpt \
@@ -205,28 +205,53 @@ test-checks: $(FLOW)/synth.v
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
-# Every stage to GDS, the sign-off command on both workloads, and the own
-# checks of what the command does not measure. Hours; not run in CI.
-.PHONY: signoff own-checks macro-abutment test-scan-shift-timed own-scan-shift own-xcheck own-edge-spread own-output-hold own-idle-power
+# Every stage to GDS, the sign-off command on the released layout, the
+# antenna ECO and its sign-off on both workloads, and the own checks of what
+# the command does not measure on the ECO's layout. Hours; not run in CI.
+.PHONY: signoff own-checks macro-abutment test-scan-shift-timed own-scan-shift own-xcheck \
+        own-edge-spread own-output-hold own-idle-power own-strict-antenna
 
 # A failing check does not stop the others: each runs, and the target fails
-# at the end if any of them did
+# at the end if any of them did. The released layout is judged while the ECO
+# is built, and the ECO's sign-off runs beside its own checks.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures
 SIGNOFF_FLAGS ?=
+ECO_LAYOUT    := $(dir $(FLOW))antenna/antenna
 
 signoff: gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cottonwood || status=1; \
-	signoff run signoff/cottonwood-shift.toml --only power,ir --out $(SIGNOFF_OUT)/cottonwood-shift || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	mkdir -p $(SIGNOFF_OUT); \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cottonwood \
+	    > $(SIGNOFF_OUT)/cottonwood.log 2>&1 & \
+	main=$$!; \
+	if $(MAKE) --no-print-directory antenna-layout; then \
+	    signoff run signoff/cottonwood-antenna.toml --out $(SIGNOFF_OUT)/cottonwood-antenna \
+	        > $(SIGNOFF_OUT)/cottonwood-antenna.log 2>&1 & \
+	    eco=$$!; \
+	    signoff run signoff/cottonwood-shift.toml -D layout=$(ECO_LAYOUT) --only power,ir \
+	        --out $(SIGNOFF_OUT)/cottonwood-antenna-shift > $(SIGNOFF_OUT)/cottonwood-antenna-shift.log 2>&1 & \
+	    shift=$$!; \
+	    $(MAKE) --no-print-directory -k -j 3 own-checks OWN_LAYOUT=$(ECO_LAYOUT) || status=1; \
+	    wait $$eco || status=1; \
+	    wait $$shift || status=1; \
+	else \
+	    status=1; \
+	fi; \
+	wait $$main || status=1; \
+	for run in cottonwood cottonwood-antenna cottonwood-antenna-shift; do \
+	    [ -f $(SIGNOFF_OUT)/$$run.log ] && echo "$$run: $$(tail -n 1 $(SIGNOFF_OUT)/$$run.log)"; \
+	done; \
 	exit $$status
 
-own-checks: own-scan-shift own-xcheck own-edge-spread own-output-hold own-idle-power
+# Each reads a final database with the parasitics extracted at its corners
+OWN_LAYOUT ?= $(FLOW)/final
 
-own-scan-shift: $(FLOW)/final.odb $(FLOW)/scan_chains.txt $(FLOW)/final_slow.spef $(FLOW)/final_fast.spef
-	scripts/scan_shift_sim --database $(FLOW)/final.odb --chains $(FLOW)/scan_chains.txt \
-	    --spef-slow $(FLOW)/final_slow.spef --spef-fast $(FLOW)/final_fast.spef \
+own-checks: own-scan-shift own-xcheck own-edge-spread own-output-hold own-idle-power own-strict-antenna
+
+own-scan-shift: $(OWN_LAYOUT).odb $(FLOW)/scan_chains.txt $(OWN_LAYOUT)_slow.spef $(OWN_LAYOUT)_fast.spef
+	scripts/scan_shift_sim --database $(OWN_LAYOUT).odb --chains $(FLOW)/scan_chains.txt \
+	    --spef-slow $(OWN_LAYOUT)_slow.spef --spef-fast $(OWN_LAYOUT)_fast.spef \
 	    --out build/dft/scan_shift_sim_timed
 
 # The timed simulation's bad input needs the routed database
@@ -237,17 +262,21 @@ test-scan-shift-timed: $(FLOW)/final.odb $(FLOW)/scan_chains.txt $(FLOW)/final_s
 own-xcheck: $(FLOW)/synth.v
 	scripts/xcheck --rtl rtl --netlist $(FLOW)/synth.v --out build/dft/xcheck_netlist
 
-# Each reads the final database with the parasitics extracted at its corners
-own-edge-spread: $(FLOW)/final.odb $(FLOW)/scan_chains.txt $(FLOW)/final_fast.spef
-	scripts/shift_edge_spread --design $(FLOW)/final.odb --chains $(FLOW)/scan_chains.txt \
-	    --spef $(FLOW)/final_fast.spef
+own-edge-spread: $(OWN_LAYOUT).odb $(FLOW)/scan_chains.txt $(OWN_LAYOUT)_fast.spef
+	scripts/shift_edge_spread --design $(OWN_LAYOUT).odb --chains $(FLOW)/scan_chains.txt \
+	    --spef $(OWN_LAYOUT)_fast.spef
 
-own-output-hold: $(FLOW)/final.odb $(FLOW)/final_slow.spef $(FLOW)/final_fast.spef
-	scripts/output_hold_loads --design $(FLOW)/final.odb \
-	    --spef-slow $(FLOW)/final_slow.spef --spef-fast $(FLOW)/final_fast.spef
+own-output-hold: $(OWN_LAYOUT).odb $(OWN_LAYOUT)_slow.spef $(OWN_LAYOUT)_fast.spef
+	scripts/output_hold_loads --design $(OWN_LAYOUT).odb \
+	    --spef-slow $(OWN_LAYOUT)_slow.spef --spef-fast $(OWN_LAYOUT)_fast.spef
 
-own-idle-power: $(FLOW)/final.odb $(FLOW)/final_typ.spef
-	scripts/idle_power --design $(FLOW)/final.odb --spef $(FLOW)/final_typ.spef
+own-idle-power: $(OWN_LAYOUT).odb $(OWN_LAYOUT)_typ.spef
+	scripts/idle_power --design $(OWN_LAYOUT).odb --spef $(OWN_LAYOUT)_typ.spef
+
+# Sign-off's antenna check passes a gate whose driver joins only through a
+# higher metal; this deck does not
+own-strict-antenna: $(OWN_LAYOUT).gds
+	scripts/strict_antenna --gds $(OWN_LAYOUT).gds --out build/checks/strict_antenna
 
 # NW.b1 markers at the abutted SRAMs, by place; about an hour on the chip
 macro-abutment: $(FLOW)/final.gds $(FLOW)/final.def
@@ -257,4 +286,4 @@ macro-abutment: $(FLOW)/final.gds $(FLOW)/final.def
 # Later stages
 # ----------------------------------------------------------------------------
 # Stages after placement keep their rules in flow/*.mk
-include $(wildcard flow/*.mk)
+include $(wildcard flow/*.mk) $(wildcard eco/*/*.mk)

@@ -1,7 +1,8 @@
 # ============================================================================
-# handoff.mk  Hand-off views of the final database and the pinout
+# handoff.mk  Hand-off views of the released layout and the pinout
 # ============================================================================
 HANDOFF         ?= $(dir $(FLOW))handoff
+HANDOFF_LAYOUT  ?= $(dir $(FLOW))antenna/antenna
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES   := func shift capture
 HANDOFF_SDC     := $(wildcard constraints/*.sdc)
@@ -18,7 +19,7 @@ HANDOFF_VIEWS := \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/cottonwood_$(mode).sdc) \
     $(HANDOFF)/pinout.rst
 
-HANDOFF_RUN := HANDOFF_DIR=$(HANDOFF) $(OPENROAD_RUN) flow/handoff.tcl
+HANDOFF_RUN := HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(HANDOFF_LAYOUT).odb $(OPENROAD_RUN) flow/handoff.tcl
 
 .PHONY: handoff handoff-folder pinout test-pinout
 
@@ -33,16 +34,16 @@ handoff-folder:
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
-$(HANDOFF)/cottonwood.gds: $(FLOW)/final.gds | handoff-folder
+$(HANDOFF)/cottonwood.gds: $(HANDOFF_LAYOUT).gds | handoff-folder
 	cp $< $@
 
-$(HANDOFF)/cottonwood.lef: $(FLOW)/final.def $(PAD_GEOMETRY) flow/handoff_lef.py | handoff-folder
-	$(PYTHON) flow/handoff_lef.py --def $(FLOW)/final.def --bondpad $(BONDPAD) --out $@
+$(HANDOFF)/cottonwood.lef: $(HANDOFF_LAYOUT).def $(PAD_GEOMETRY) flow/handoff_lef.py | handoff-folder
+	$(PYTHON) flow/handoff_lef.py --def $(HANDOFF_LAYOUT).def --bondpad $(BONDPAD) --out $@
 
 # ----------------------------------------------------------------------------
 # Netlists
 # ----------------------------------------------------------------------------
-$(HANDOFF)/cottonwood.v $(HANDOFF)/cottonwood_pwr.v &: $(FLOW)/final.odb flow/handoff.tcl | handoff-folder
+$(HANDOFF)/cottonwood.v $(HANDOFF)/cottonwood_pwr.v &: $(HANDOFF_LAYOUT).odb flow/handoff.tcl | handoff-folder
 	$(call run_stage,handoff_netlist,HANDOFF_VIEW=netlist HANDOFF_CORNER=slow_1p08V_125C $(HANDOFF_RUN))
 
 # ----------------------------------------------------------------------------
@@ -52,25 +53,25 @@ $(HANDOFF)/cottonwood.v $(HANDOFF)/cottonwood_pwr.v &: $(FLOW)/final.odb flow/ha
 # loaded write_timing_model gives the fast view the slow clock-to-output
 # (sign-off's closing notes). The extraction writes one SPEF a corner.
 define handoff_corner
-$(HANDOFF)/cottonwood_$(1).lib: $(FLOW)/final.odb $(FLOW)/final_$(2).spef $(HANDOFF_SDC) flow/handoff.tcl | handoff-folder
-	$$(call run_stage,handoff_$(2),HANDOFF_VIEW=liberty HANDOFF_CORNER=$(1) HANDOFF_MODE=func HANDOFF_SPEF=$(FLOW)/final_$(2).spef $(HANDOFF_RUN))
+$(HANDOFF)/cottonwood_$(1).lib: $(HANDOFF_LAYOUT).odb $(HANDOFF_LAYOUT)_$(2).spef $(HANDOFF_SDC) flow/handoff.tcl | handoff-folder
+	$$(call run_stage,handoff_$(2),HANDOFF_VIEW=liberty HANDOFF_CORNER=$(1) HANDOFF_MODE=func HANDOFF_SPEF=$(HANDOFF_LAYOUT)_$(2).spef $(HANDOFF_RUN))
 
-$(HANDOFF)/cottonwood_$(1).spef: $(FLOW)/final_$(2).spef | handoff-folder
+$(HANDOFF)/cottonwood_$(1).spef: $(HANDOFF_LAYOUT)_$(2).spef | handoff-folder
 	cp $$< $$@
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner),$(firstword $(subst _, ,$(corner))))))
 
 # Constraints of each mode as sign-off reads them, clocks propagated
-$(HANDOFF)/cottonwood_%.sdc: $(FLOW)/final.odb $(FLOW)/final_slow.spef $(HANDOFF_SDC) flow/handoff.tcl | handoff-folder
-	$(call run_stage,handoff_$*_sdc,HANDOFF_VIEW=sdc HANDOFF_CORNER=slow_1p08V_125C HANDOFF_MODE=$* HANDOFF_SPEF=$(FLOW)/final_slow.spef $(HANDOFF_RUN))
+$(HANDOFF)/cottonwood_%.sdc: $(HANDOFF_LAYOUT).odb $(HANDOFF_LAYOUT)_slow.spef $(HANDOFF_SDC) flow/handoff.tcl | handoff-folder
+	$(call run_stage,handoff_$*_sdc,HANDOFF_VIEW=sdc HANDOFF_CORNER=slow_1p08V_125C HANDOFF_MODE=$* HANDOFF_SPEF=$(HANDOFF_LAYOUT)_slow.spef $(HANDOFF_RUN))
 
 # ----------------------------------------------------------------------------
 # Pinout
 # ----------------------------------------------------------------------------
 # The table fails wherever the layout's pad order differs from the
 # integration notes
-$(HANDOFF)/pinout.rst: $(FLOW)/final.def $(PAD_GEOMETRY) scripts/pinout_table doc/integration.rst | handoff-folder
-	scripts/pinout_table --def $(FLOW)/final.def --bondpad $(BONDPAD) --out $@
+$(HANDOFF)/pinout.rst: $(HANDOFF_LAYOUT).def $(PAD_GEOMETRY) scripts/pinout_table doc/integration.rst | handoff-folder
+	scripts/pinout_table --def $(HANDOFF_LAYOUT).def --bondpad $(BONDPAD) --out $@
 
 pinout: $(FLOW)/final.def $(PAD_GEOMETRY)
 	scripts/pinout_table --def $(FLOW)/final.def --bondpad $(BONDPAD) --out doc/pinout.rst
@@ -89,7 +90,7 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) FORCE
 	done; \
 	exit $$status
 	@{ echo "design    cottonwood"; \
-	   echo "database  $(FLOW)/final.odb"; \
+	   echo "database  $(HANDOFF_LAYOUT).odb"; \
 	   echo "source    $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"; \
 	   echo "target    make handoff FLOW=$(FLOW)"; \
 	   echo; \

@@ -36,7 +36,7 @@ if {!$found} {
     error "no libraries for corner $corner"
 }
 
-read_db $flow_dir/final.odb
+read_db $::env(HANDOFF_DATABASE)
 
 # ----------------------------------------------------------------------------
 # Netlists

@@ -5,25 +5,37 @@
 include = "signoff/cottonwood.limits.toml"
 design = "design.json"
 
+# The layout under judgement; make signoff gives the ECO's with
+# -D layout=build/antenna/antenna
+[vars]
+layout = "build/flow/final"
+
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+odb   = "$layout.odb"
+gds   = "$layout.gds"
 
+# The testbench's SRAM models wrap the kit's cores and record every edge at
+# the macros' clock pins, which the bench checks against scan_en
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 # ============================================================================
 # Pad timing views

@@ -108,7 +108,9 @@ the model tests, the MQ coder's unit test, the sign-off command's checks of the
 design, bench, coverage and mutants, the flow through placement and scan
 stitching with the floorplan check, the proof that every scan enable is 1 in
 shift, early sign-off of the stitched database, and the four-state reset check,
-each own check also on its bad input.
+each own check also on its bad input (the stricter antenna deck's on bad
+reports; its run on the layout of release 1.1 takes half an hour and is left
+to `make test-strict-antenna RELEASED_GDS=...`).
 
 | Target | What it does |
 |---|---|
@@ -118,9 +120,11 @@ each own check also on its bad input.
 | `make check-floorplan` | holds the placed design to the floorplan targets |
 | `make scan cts route eco finish gds` | scan stitching and the back end, with the repair stage on extracted parasitics |
 | `make extract` | SPEF of the final database at each corner, and every mode and corner timed on them |
+| `make antenna-eco antenna-layout` | the antenna diode ECO on the released database (`eco/antenna/`), its GDS, and its SPEF and timing at every mode and corner in `build/antenna` |
+| `make strict-antenna` | the stricter antenna deck on the ECO's GDS (about half an hour) |
 | `make ci` | everything CI runs |
-| `make signoff` | every stage to GDS, the sign-off command on both workloads and the own checks, each run even when another fails (hours); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make handoff` | the hand-off views in `build/handoff` (integration notes, section 8) |
+| `make signoff` | every stage to GDS, the sign-off command on the released layout, the antenna ECO with its own sign-off on both workloads, and the own checks on the ECO's layout, each run even when another fails (hours); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make handoff` | the hand-off views of the ECO's layout in `build/handoff` (integration notes, section 8) |
 | `make pinout scan-doc` | the pinout and scan chain documents, generated from the final database |
 
 `build/` is best made a link to a folder with room (for example under
@@ -143,9 +147,16 @@ input (`tests/scripts/`, `tests/flow/`).
 | `scripts/output_hold_loads` | output timing with 10 pF on out_clk and none on the data, and the reverse |
 | `scripts/idle_power` | idle against full-load standard-cell power |
 | `scripts/macro_abutment` | NW.b1 markers of the kit's wells deck at the SRAMs, sorted by macro and by gap |
+| `scripts/strict_antenna` | the kit's antenna deck, generated into `build/` with the changes given in the sign-off command's closing notes (section ihp-sg13g2), on a GDS: fails on any gate over a limit and on a report that it cannot read |
 
-The shift-edge spread, output hold and idle power checks read the final
-database with the SPEF that `make extract` writes for their corner.
+The shift-edge spread, output hold and idle power checks read a final
+database with the SPEF extracted for their corner; `make signoff` gives them
+the antenna ECO's. The sign-off command's antenna check runs the kit's deck as
+it ships, which credits a gate with any diffusion that its net reaches once
+every metal is joined, and the flow's check in OpenROAD leaves out the ratio
+that an SRAM input's own wires already make (`ANTENNAMAXAREACAR` in its LEF).
+The stricter deck counts a diffusion only from the metal that joins it, as the
+layers are made, and reads the SRAMs' own layout, so it stands in for both.
 
 ## Tools
 
@@ -165,6 +176,7 @@ IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 | `constraints/` | SDC of the func, shift and capture modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks |
+| `eco/` | ECOs on the released database, each a script with its make rules |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, plan, integration notes, review table, generated pinout and scan chain documents |
 | `runs/` | run table and records |
