@@ -4,6 +4,10 @@
 
 include = ["signoff/cottonwood.limits.toml", "signoff/cottonwood.common.toml"]
 
+# The chip's own name, so that the record check holds the ECO's main figures
+# to those recorded for the released layout
+name = "cottonwood"
+
 [files]
 synth = "build/flow/synth.v"
 odb   = "build/antenna/antenna.odb"
