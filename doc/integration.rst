@@ -10,9 +10,9 @@ Cottonwood-MRC is delivered as a complete chip: a 2,487 um square die in IHP
 SG13G2 with 13 pads on each side, seal ring and fill, which sign-off takes flat
 as the single level ``cottonwood``. These notes give what a board or package
 designer, a test engineer and a chip integrator need beyond the interface
-specification. Figures measured on a layout name their run. Run 008 is the
-layout that was signed off (run record of run 008); run 009 rebuilt it from a
-clean clone and signed it off again (run record of run 009).
+specification. Figures measured on a layout name their run. Release 1.2 is
+run 010's layout: run 008's, which run 009 rebuilt from a clean clone, with 59
+antenna diodes added by an ECO (run records of runs 008, 009 and 010).
 
 1. Pinout
 =========
@@ -103,15 +103,15 @@ and enter at the ``iovdd`` and ``iovss`` pads on the west, north and south
 sides.
 
 Power and static IR drop were measured by the sign-off command on two workloads
-of run 008 at the typical corner, from simulated activity on the final
-netlist: the halftone page at 120 MHz, and scan shift with random chain data at
+of run 010 at the typical corner, from simulated activity on the final
+netlist (run 008 gave the same figures before the ECO): the halftone page at 120 MHz, and scan shift with random chain data at
 the tester's 40 ns clock. The IR check feeds the core rails at the ten core
 supply pads alone, and its limit is 1.6% per rail (2% at 1.25 times the heavier
 workload's power). Core current is the power less the pad cells' share, over
 1.2 V, and the current per pad pair assumes that the five pairs share it
 evenly.
 
-.. table:: Power, current and static drop (sign-off power and IR runs, run 008)
+.. table:: Power, current and static drop (sign-off power and IR runs, run 010)
 
    ================= ========= ========= ============ ============== ======= =======
    Workload          Power     Pad cells Core current Per core pair  Drop    Drop
@@ -177,8 +177,8 @@ must be synchronized by the host.
 Between pages ``clk`` keeps running, and root clock gates stop the segmenter,
 the mask buffer data path, the context former, the coder and the packetizer, so
 a page start word wakes the chip within a few cycles. Idle standard-cell power
-is 6.387 mW against 61.75 mW at full load, or 10.34% with a limit of 15% (the
-project's idle power check on run 008's final database, wires extracted at the
+is 6.385 mW against 61.75 mW at full load, or 10.34% with a limit of 15% (the
+project's idle power check on run 010's database, wires extracted at the
 typical corner).
 
 6. Test
@@ -243,9 +243,10 @@ layout's macro instances.
 8. Hand-off views
 =================
 
-``make handoff`` writes the views below from the final database into
-``build/handoff``, with a manifest that names the database, the source commit
-and the size of every view. The corners are ``slow_1p08V_125C``,
+``make handoff`` writes the views below from the released layout, the antenna
+diode ECO's database (``build/antenna/antenna.odb``), into ``build/handoff``,
+with a manifest that names the database, the source commit and the size of
+every view. The corners are ``slow_1p08V_125C``,
 ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
 .. table:: Hand-off views
@@ -282,33 +283,35 @@ The views have these limits:
 - The netlists leave out cells without a signal pin (fill, decap, pad fillers
   and corners), as the netlist that sign-off compares does.
 
-``make handoff`` wrote the views of release 1.1 at commit e55b8d5 from run
-009's final database, which is run 008's layout rebuilt from a clean clone
-(run record of run 009). They carry the open items of section 9.
+``make handoff`` wrote the views of release 1.2 at commit fe780a6 from the
+antenna ECO's database (run record of run 010). They carry the open items of
+section 9.
 
 9. Open items
 =============
 
-The chip is signed off: the sign-off command's release run ended SIGNOFF PASS at
-release 1.1 (commit e55b8d5, run 009), ``signoff/pending`` is empty, and one
-``make signoff`` from a clean clone passed the sign-off command on both
-workloads and every own check of the project (run records of runs 008 and
-009). These items stay open outside the sign-off command's verdict:
+The chip is signed off: the sign-off command's release run on the antenna
+ECO's configuration ended SIGNOFF PASS at release 1.2 (run 010), and
+``signoff/pending`` is empty. These items stay open outside the sign-off
+command's verdict:
 
-- Antennas behind SRAM inputs. A stricter copy of the kit's antenna deck,
-  which counts a diode or a driver only once the metal up to the layer in
-  question joins it (the sign-off command's closing notes, section
-  ihp-sg13g2), marks seven gates on run 008's GDS with a cumulative metal to
-  gate ratio of 200.7 to 249.7 against the deck's 200. Five lie inside SRAM
-  macros, behind inputs of the input FIFO RAM (220.9 and 204.8) and of the
-  context state SRAM (249.7, 214.4 and 209.7); two are standard-cell inputs
-  (200.7 and 201.8). The two SRAMs' own GDS, alone, show none, so the
-  top-level wires make the ratio. The kit's deck as the sign-off command runs it passes
-  them, and the flow's antenna check, which reads the SRAMs' abstract, passes
-  them too. The next layout run should place an antenna diode beside each
-  SRAM input before global routing.
+- Antennas behind SRAM inputs are closed by the ECO. A stricter copy of the
+  kit's antenna deck, which counts a diode or a driver only once the metal up
+  to the layer in question joins it (the sign-off command's closing notes,
+  section ihp-sg13g2), marked seven gate inputs on release 1.1's GDS at
+  cumulative ratios of 200.7 to 249.7 against 200: three of the context state
+  SRAM (249.7, 214.4, 209.7), two of the input FIFO RAM (220.9, 204.8) and two
+  standard-cell inputs (201.8, 200.7). The ECO gave 59 gates a diode, every
+  one of the seven among them, and the same deck finds no gate over a limit on
+  release 1.2's GDS. Eight SRAM inputs selected by the ECO's rule had no room
+  for a diode within 40 um (seven at the line buffer's west end, under the
+  input FIFO RAM's halo, and one of the mask tail A); they keep release 1.1's
+  wires at 155.0 to 183.1 by the ECO's figure, and the deck passes them.
+- ``make signoff`` has not been run from a clean checkout at release 1.2's
+  commit; run 010's record gives the builds that each of its runs read.
 - The Liberty views have no arcs for the pins timed against ``clk_half``
   (section 8).
 - The release run leaves out the kit's extra DRC rules, as the sign-off
-  command does at a release of this size; the full sign-off runs of run 008
-  (commit bb2a121) and run 009 (commit fa096bd) ran them and passed.
+  command does at a release of this size. Runs 008 and 009 ran them on the
+  layout before the ECO and passed; run 010's record gives their run on the
+  ECO's GDS.

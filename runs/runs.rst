@@ -184,3 +184,21 @@ stage did not produce the figure.
      - 0
      - 0
      - 790,244
+   * - 010
+     - antenna diode ECO on release 1.1's database, 59 diodes, three routing rounds
+     - ECO
+     - +0.119 (flow extraction)
+     - 0.000
+     - +0.051
+     - --
+     - 0
+     - 790,565
+   * - 010
+     - release run of release 1.2 (fe780a6)
+     - sign-off (release)
+     - +0.207
+     - 0.000
+     - +0.065
+     - 0
+     - 0
+     - 790,565

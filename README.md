@@ -12,47 +12,50 @@ coded mask bytes to the host as one packet stream. It is built in IHP SG13G2 at
 120 MHz with eight SRAM macros and a 52-pad ring, and sign-off takes it flat as
 the single level `cottonwood`.
 
-<img src="runs/images/008_routed.png" width="320" alt="routed chip of run 008">
+<img src="runs/images/010_antenna.png" width="320" alt="GDS of release 1.2">
 
-The chip is **signed off**. Release 1.1 is commit e55b8d5: at that commit the
-sign-off command's release run (`signoff run signoff/cottonwood.toml
---release`) ended SIGNOFF PASS, with DRC and LVS on the same GDS, and
-`signoff/pending` is empty. Its layout is run 009's: a fresh clone at fa096bd
-ran `make signoff`, which rebuilt every stage from the committed files to the
-same layout as run 008 (the final DEF compares equal), ended SIGNOFF PASS with
-the kit's extra DRC rules, passed the shift workload, and passed every own
-check. Release 1.0 (22c331e) has the same layout; 1.1 adds documents brought
-up to date. The layout comes from one flow run, from synthesis through the ECO
-stage on extracted parasitics to a sealed and filled GDS.
+The chip is **signed off**. Release 1.2 is commit fe780a6: its layout is
+release 1.1's with 59 antenna diodes added by an ECO on the released database
+(`eco/antenna/`, run 010), and at that commit the sign-off command's release
+run on the ECO's configuration (`signoff run signoff/cottonwood-antenna.toml
+--release`) ended SIGNOFF PASS, with DRC and LVS on the same GDS, its frozen
+check holding ports, logic, clock tree, placement, pins and outline against
+release 1.1, and `signoff/pending` empty. The stricter antenna deck finds no
+gate over its limit on the ECO's GDS, where release 1.1 had seven inputs at
+200.7 to 249.7. The shift workload and every own check pass on the ECO's
+layout. Release 1.1 (e55b8d5, run 009) and 1.0 (22c331e, run 008) have the
+layout before the ECO, which one flow run builds from synthesis through the
+repair stage on extracted parasitics to a sealed and filled GDS; the frozen
+flow still rebuilds it, and the ECO starts from it.
 
 ## Targets and results
 
 The targets are the requirements' and stand in `signoff/cottonwood.limits.toml`.
 Each result names the run and commit that gave it; run records are in `runs/`.
-Run 008 built its layout at commits 505ab51 and 27a05c4, whose stage inputs are
-the same as those of every later commit. Its release run was made at 22c331e;
-the shift workload and the own checks ran at bb2a121, which differs from
-22c331e only in the recorded figures, except idle power, which ran at fa096bd
-on the same final database. Run 009 (`make signoff` from a clean clone at
-fa096bd, `runs/009_clean_signoff.rst`) gave every figure below again, equal to
-the last digit.
+The figures are those of release 1.2's layout, the antenna ECO of run 010
+(`runs/010_antenna_eco.rst`): the release run at fe780a6, the shift workload
+and own checks of `make signoff` at 8637dfd on the ECO's layout, and idle
+power at fe780a6. The ECO started from run 009's final database, which a
+clean clone at fa096bd rebuilt equal to run 008's; where a figure comes from
+the flow before the ECO, the table names run 008.
 
 | Target | Required | Result | Run, commit |
 |---|---|---|---|
-| Sustained input rate | 50 Mpixel/s | 50.000 Mpixel/s | sign-off bench check, `workload` run, run 008, 22c331e |
+| Sustained input rate | 50 Mpixel/s | 50.000 Mpixel/s | sign-off bench check, `workload` run, run 010, fe780a6 |
 | Size | about 31,000 instances | 31,590 synthesized, 6,689 scan flops and 8 retiming flops | run 008, 505ab51 |
-| Core clock, setup at slow corner | 8.333 ns | +0.206 ns at sign-off | run 008, 22c331e |
-| Hold at fast and slow corners | met | +0.063 ns fast, +0.101 ns slow at sign-off | run 008, 22c331e |
-| Setup and hold in shift | met | setup +4.059 ns, hold +0.067 ns (worst corners) | run 008, 22c331e |
-| Setup and hold in capture | met | setup +1.540 ns, hold +0.063 ns (worst corners) | run 008, 22c331e |
-| Clock ports and slew | sign-off limits | port registers within 0.793 ns of their mean (capture, limit 1.2), 0.309 ns (pix_clk, limit 0.6); clock pin slew 98.9 ps (limit 150) | run 008, 22c331e |
-| Output hold, 0 to 10 pF on each pin | met | +0.265 ns fast hold, +1.696 ns slow setup, at worst over 10 pF on out_clk or on the data | `scripts/output_hold_loads`, run 008, extracted wires |
-| Square die, 13 pads a side | from 54% utilization | 2,487 um die frozen at RTL freeze (53.94% then); 53.97% at floorplan with the retiming flops, 59.46% final | run 008, 27a05c4; run 009 |
-| Seal ring and fill | present | in the GDS; DRC and LVS pass on it in one run | run 008, 22c331e |
-| Signals on Metal1 to Metal5 | yes | routed on Metal2 to Metal5 | run 008, 27a05c4 |
-| Shift edges in any 2 ns window | at most 30% | 25.0% (1,672 of 6,689 scan flops), fast corner | `scripts/shift_edge_spread`, run 008, extracted wires |
-| Idle standard-cell power | at most 15% of full load | 10.34% (6.387 mW against 61.75 mW) | `scripts/idle_power`, run 008, extracted wires, fa096bd |
-| Static IR drop per rail | at most 1.6% at the heavier workload's power | 0.83% (halftone workload, 74.05 mW), 0.242% (shift workload, 27.83 mW) | run 008, 22c331e and bb2a121 |
+| Core clock, setup at slow corner | 8.333 ns | +0.207 ns at sign-off | run 010, fe780a6 |
+| Hold at fast and slow corners | met | +0.065 ns fast, +0.076 ns slow at sign-off | run 010, fe780a6 |
+| Setup and hold in shift | met | setup +4.058 ns, hold +0.069 ns (worst corners) | run 010, fe780a6 |
+| Setup and hold in capture | met | setup +1.555 ns, hold +0.065 ns (worst corners) | run 010, fe780a6 |
+| Clock ports and slew | sign-off limits | port registers within 0.795 ns of their mean (capture, limit 1.2), 0.308 ns (pix_clk, limit 0.6); clock pin slew 98.8 ps (limit 150) | run 010, fe780a6 |
+| Output hold, 0 to 10 pF on each pin | met | +0.265 ns fast hold, +1.696 ns slow setup, at worst over 10 pF on out_clk or on the data | `scripts/output_hold_loads`, run 010, 8637dfd, extracted wires |
+| Square die, 13 pads a side | from 54% utilization | 2,487 um die frozen at RTL freeze (53.94% then); 53.97% at floorplan with the retiming flops, 59.46% final before the ECO, whose diodes add 321 um2 | run 008, 27a05c4; run 009; run 010 |
+| Seal ring and fill | present | in the GDS; DRC and LVS pass on it in one run | run 010, fe780a6 |
+| Signals on Metal1 to Metal5 | yes | routed on Metal2 to Metal5 | run 010, fe780a6 |
+| Antennas | kit's rules | sign-off's antenna and DRC checks pass; the stricter deck finds no gate over its limit (release 1.1: seven inputs at 200.7 to 249.7) | `scripts/strict_antenna`, run 010, 8637dfd |
+| Shift edges in any 2 ns window | at most 30% | 25.0% (1,672 of 6,689 scan flops), fast corner | `scripts/shift_edge_spread`, run 010, 8637dfd, extracted wires |
+| Idle standard-cell power | at most 15% of full load | 10.34% (6.385 mW against 61.75 mW) | `scripts/idle_power`, run 010, fe780a6, extracted wires |
+| Static IR drop per rail | at most 1.6% at the heavier workload's power | 0.83% (halftone workload, 74.05 mW), 0.242% (shift workload, 27.83 mW) | run 010, fe780a6 and 8637dfd |
 
 ## Status
 
@@ -80,26 +83,37 @@ Closed:
   and passed the sign-off command on both workloads and every own check; the
   release run of release 1.1 at e55b8d5 passed on it
   (`runs/009_clean_signoff.rst`).
+- Run 010: the antenna diode ECO on release 1.1's database, its own sign-off
+  configuration with a frozen table, the shift workload and every own check
+  on its layout, the stricter antenna deck among them, and the release run of
+  release 1.2 (`runs/010_antenna_eco.rst`).
+- The bench checks that no SRAM clock pin has an edge while `scan_en` is 1
+  and that each is clocked outside shift (specification, section 11); with
+  it the sign-off command's mutants check caught 30 of 30 and 20 of 20 in
+  control logic at a035ddc, mutant 22 (the line buffer's SRAM clock left
+  running in shift) among them.
 
 Open:
 
 `signoff/pending` is empty. Outside the sign-off items:
 
-- A stricter copy of the kit's antenna deck (sign-off command's closing
-  notes, section ihp-sg13g2), run by hand on run 008's GDS, marks seven gates
-  at a cumulative ratio of 200.7 to 249.7 against 200, five of them behind
-  SRAM inputs; the kit's deck that sign-off runs passes them. The fix (a diode
-  beside each SRAM input before global routing) waits for the next layout run
-  (integration notes, section 9).
-
-- One mutant of the clock control (the line buffer's SRAM clock left running
-  in shift) survives both draws; no output shows it, so it has no test.
+- Eight SRAM inputs have no room for an antenna diode within 40 um (seven
+  of the line buffer's west end, under the input FIFO RAM's halo, and one of
+  the mask tail A) and keep release 1.1's wires, at cumulative ratios of
+  155.0 to 183.1 by the ECO's figure against 200; the stricter deck passes
+  them (run 010).
+- `make signoff` has not been run from a clean checkout at release 1.2's
+  commit. Run 010's flow stages come from run 009's clean build at fa096bd,
+  whose stage inputs equal release 1.2's, and its ECO and sign-off runs were
+  made at the commits that its record names.
 - The Liberty hand-off views have no arcs for `out_data`, `out_valid` and
   `out_ready`, which are timed against a clock generated inside the chip
   (integration notes, section 8).
 - The release run leaves out the kit's extra DRC rules, as the sign-off
   command does at a release of this size; the full runs at bb2a121 (run 008)
-  and fa096bd (run 009) ran them and passed.
+  and fa096bd (run 009) ran them and passed on the layout before the ECO; the
+  full run on the ECO's GDS (run 010, 8cc26e3) had not finished at this
+  commit.
 
 ## Building and testing
 
