@@ -313,5 +313,5 @@ command's verdict:
   (section 8).
 - The release run leaves out the kit's extra DRC rules, as the sign-off
   command does at a release of this size. Runs 008 and 009 ran them on the
-  layout before the ECO and passed; run 010's record gives their run on the
-  ECO's GDS.
+  layout before the ECO and run 010's full run (commit 8cc26e3) on release
+  1.2's GDS, and each passed.

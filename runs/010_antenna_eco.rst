@@ -190,17 +190,23 @@ again.
   2,238 s with 8 threads for the ECO, then stream-out and extraction), the
   sign-off command on release 1.1's layout, the shift workload on the ECO's
   layout and the own checks on the ECO's layout.
-- Its ECO sign-off stopped at ``frozen``: the table excepted the fill cells
+- Its ECO sign-off failed ``frozen``: the table excepted the fill cells
   (``FILLER_*``), which the check does not count as a change of placement, so
   the exception matched nothing (7 of 8 items, every kept view held). The run
-  was stopped, the exception dropped (8a2662d), and the configuration given
+  was stopped there, the exception dropped (8a2662d), and the configuration given
   the chip's name (8cc26e3), since with a name of its own the record check
   found no row in ``runs/signoff.csv``.
 - At 8cc26e3, ``signoff run signoff/cottonwood-antenna.toml`` and ``signoff
   run signoff/cottonwood-antenna.toml --release`` ran on the same build.
-  The full run with the kit's extra DRC rules had passed every check up to
-  LVS and was still running DRC when this record was written; the release
-  run ended SIGNOFF PASS.
+  Both ended SIGNOFF PASS with 30 checks passed. The full run ran the kit's
+  main, density and extra rule decks on the ECO's GDS (863 rules, 6,041 s,
+  with the other runs beside it) and LVS on the same GDS; its figures equal
+  the release run's.
+- The sign-off command on release 1.1's layout in the same ``make signoff``
+  ended SIGNOFF PASS with 29 checks passed (863 DRC rules in 6,730 s), with
+  the bench's new SRAM clock check and the SRAM models of a035ddc in its
+  bench, gate-level and power runs. Its figures equal run 009's but for the
+  mutants check, which caught 30 of 30 where run 009 caught 29.
 - Idle power failed at 8637dfd, after the workload run, because the
   testbench's SRAM clock record (a package, a035ddc) was traced into the VCD
   beside the top. fe780a6 turns that scope off; the check then ran again on
@@ -223,9 +229,9 @@ view:
    cells_added 0   cells_removed 0   cells_resized 0   cells_moved 0
    nets_rerouted 119
 
-The frozen check leaves diodes and fill out of its cell counts, so the 59
-diodes show as 59 more placed cells (46,711 against 46,652) and as no added
-cell. It counts 119 nets rerouted; the ECO's report counts 51 nets routed
+The frozen check counted no cell added although 59 diodes were (46,711 placed
+cells against 46,652), so it leaves diodes out of its cell counts as it leaves
+fill. It counts 119 nets rerouted; the ECO's report counts 51 nets routed
 again and 107 more whose wires the router changed (by length or number of
 wire records). The two counts are measured differently and were not
 reconciled net by net.
@@ -303,8 +309,8 @@ found the 52 pads in the order of the integration notes.
   ten minutes at 8 threads), and each moved some other nets; three rounds
   were needed.
 - The kit's extra DRC rules are left out of the release run, as the sign-off
-  command does at a release of this size. The full run at 8cc26e3, which
-  runs them on the ECO's GDS, had not finished when this record was written.
+  command does at a release of this size; the full run at 8cc26e3 ran them on
+  the same GDS and passed.
 - The open items of run 009's record that the ECO does not touch stand: the
   Liberty views have no arcs for the pins timed against ``clk_half``, the
   flow reads the kit's standard-cell Liberty and sign-off the flow scripts'

@@ -194,6 +194,15 @@ stage did not produce the figure.
      - 0
      - 790,565
    * - 010
+     - full sign-off of the ECO's configuration with the kit's extra DRC rules (8cc26e3)
+     - sign-off
+     - +0.207
+     - 0.000
+     - +0.065
+     - 0
+     - 0
+     - 790,565
+   * - 010
      - release run of release 1.2 (fe780a6)
      - sign-off (release)
      - +0.207

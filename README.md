@@ -111,9 +111,8 @@ Open:
   (integration notes, section 8).
 - The release run leaves out the kit's extra DRC rules, as the sign-off
   command does at a release of this size; the full runs at bb2a121 (run 008)
-  and fa096bd (run 009) ran them and passed on the layout before the ECO; the
-  full run on the ECO's GDS (run 010, 8cc26e3) had not finished at this
-  commit.
+  and fa096bd (run 009) ran them and passed on the layout before the ECO, and
+  the full run on the ECO's GDS at 8cc26e3 (run 010) ran them and passed.
 
 ## Building and testing
 
