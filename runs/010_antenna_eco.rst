@@ -28,6 +28,11 @@ database, DEF, netlists, GDS and SPEF into ``build/antenna``.
    :width: 360
    :alt: GDS of the antenna ECO, sealed and filled
 
+The picture is the ECO's GDS (``scripts/gds_picture.py``, kit layer colours).
+Tools: OpenROAD 26Q2 for the ECO, extraction and timing; KLayout 0.30.8 for
+stream-out and the stricter deck; the sign-off command 1.6d; Verilator 5.046
+for the benches. The ECO ran with 8 threads, the deck with 4.
+
 1. Rule and diodes
 ==================
 
