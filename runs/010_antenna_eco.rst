@@ -298,9 +298,13 @@ found the 52 pads in the order of the integration notes.
   commit. The flow stages came from run 009's clean build at fa096bd, whose
   stage inputs equal the release commit's; the ECO, its stream-out and
   extraction, and every sign-off run and own check of this record ran at the
-  commits named above, on that build. A clean clone started at 8637dfd was
-  stopped during its ECO stage to give the sign-off runs the machine, so no
-  second rebuild of ``final.odb`` was compared in this run.
+  commits named above, on that build. A fresh clone at fe780a6, the release
+  commit, ran ``make gds`` alone (``THREADS=4``, routing and ECO at 8): its
+  ``final.def`` compares equal (``cmp``) to run 009's, from which the ECO
+  started, so the frozen flow still rebuilds release 1.1's layout. Its stage
+  times were synth 728 s, cts 1,499 s, route 1,768 s and eco 2,151 s, with
+  the sign-off runs beside it for the first hour. The ECO, its sign-off and
+  the own checks were not run in that clone.
 - Eight gates have no room for a diode within 40 um and keep release 1.1's
   wires: seven inputs of the line buffer (``A_ADDR[6]``, ``A_DIN[14]``,
   ``A_BM[0]``, ``A_BIST_BM[1]`` to ``[4]``) and ``A_ADDR[0]`` of the mask

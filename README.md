@@ -105,7 +105,9 @@ Open:
 - `make signoff` has not been run from a clean checkout at release 1.2's
   commit. Run 010's flow stages come from run 009's clean build at fa096bd,
   whose stage inputs equal release 1.2's, and its ECO and sign-off runs were
-  made at the commits that its record names.
+  made at the commits that its record names. A fresh clone at fe780a6 ran
+  `make gds` and rebuilt a `final.def` equal to run 009's; the ECO and its
+  sign-off were not run there.
 - The Liberty hand-off views have no arcs for `out_data`, `out_valid` and
   `out_ready`, which are timed against a clock generated inside the chip
   (integration notes, section 8).
