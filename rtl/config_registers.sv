@@ -7,6 +7,7 @@ module config_registers (
   input  logic        clk_segment,   // segmenter's gated clock
   input  logic        clk_packet,    // packetizer's gated clock
   input  logic        rst_n,
+  input  logic        shift_mode,
 
   // Input FIFO head
   input  logic        fifo_valid,

@@ -211,6 +211,7 @@ module cottonwood_core #(
     .clk_segment       (clk_gated[GATE_SEGMENTER]),
     .clk_packet        (clk_gated[GATE_CODER]),
     .rst_n             (core_rst_n),
+    .shift_mode        (shift_mode),
     .fifo_valid        (input_read_valid),
     .fifo_word         (input_read_word),
     .fifo_ready        (input_read_ready),
@@ -259,6 +260,7 @@ module cottonwood_core #(
     .clk_classifier     (clk_gated[GATE_CLASSIFIER]),
     .clk_colors         (clk_gated[GATE_SEGMENTER]),
     .rst_n              (core_rst_n),
+    .shift_mode         (shift_mode),
     .segment_valid      (segment_valid),
     .segment_kind       (segment_kind),
     .segment_data       (segment_data),
@@ -376,6 +378,7 @@ module cottonwood_core #(
   packetizer u_packetizer (
     .clk              (clk_gated[GATE_CODER]),
     .rst_n            (core_rst_n),
+    .shift_mode       (shift_mode),
     .control_valid    (control_valid),
     .control_status   (control_status),
     .control_payload  (control_payload),
@@ -424,6 +427,7 @@ module cottonwood_core #(
   output_port u_output_port (
     .clk_half   (clk_half),
     .half_rst_n (half_rst_n),
+    .shift_mode (shift_mode),
     .rd_valid   (output_read_valid),
     .rd_ready   (output_read_ready),
     .rd_word    (output_read_word),

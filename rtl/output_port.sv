@@ -5,6 +5,7 @@
 module output_port (
   input  logic        clk_half,
   input  logic        half_rst_n,
+  input  logic        shift_mode,
   input  logic        rd_valid,
   output logic        rd_ready,
   input  logic [15:0] rd_word,

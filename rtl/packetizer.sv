@@ -5,6 +5,7 @@
 module packetizer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        shift_mode,
 
   // Page start and status packets
   input  logic        control_valid,

@@ -10,6 +10,7 @@ module segmenter #(
   input  logic        clk_classifier,
   input  logic        clk_colors,
   input  logic        rst_n,
+  input  logic        shift_mode,
 
   // Commands from the configuration decoder
   input  logic        segment_valid,
