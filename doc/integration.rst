@@ -307,8 +307,6 @@ command's verdict:
   for a diode within 40 um (seven at the line buffer's west end, under the
   input FIFO RAM's halo, and one of the mask tail A); they keep release 1.1's
   wires at 155.0 to 183.1 by the ECO's figure, and the deck passes them.
-- ``make signoff`` has not been run from a clean checkout at release 1.2's
-  commit; run 010's record gives the builds that each of its runs read.
 - The Liberty views have no arcs for the pins timed against ``clk_half``
   (section 8).
 - The release run leaves out the kit's extra DRC rules, as the sign-off

@@ -211,3 +211,12 @@ stage did not produce the figure.
      - 0
      - 0
      - 790,565
+   * - 011
+     - ``make signoff`` from a clean clone at 230b2bf (release 1.2's stage inputs)
+     - sign-off
+     - +0.207
+     - 0.000
+     - +0.065
+     - --
+     - 0
+     - --

@@ -87,6 +87,10 @@ Closed:
   configuration with a frozen table, the shift workload and every own check
   on its layout, the stricter antenna deck among them, and the release run of
   release 1.2 (`runs/010_antenna_eco.rst`).
+- Run 011: one `make signoff` from a clean clone at 230b2bf, whose stage
+  inputs equal release 1.2's, rebuilt the layout and the antenna ECO and
+  passed the sign-off command on both configurations and the shift workload,
+  and every own check (`runs/011_clean_release_12.rst`).
 - The bench checks that no SRAM clock pin has an edge while `scan_en` is 1
   and that each is clocked outside shift (specification, section 11); with
   it the sign-off command's mutants check caught 30 of 30 and 20 of 20 in
@@ -102,12 +106,6 @@ Open:
   the mask tail A) and keep release 1.1's wires, at cumulative ratios of
   155.0 to 183.1 by the ECO's figure against 200; the stricter deck passes
   them (run 010).
-- `make signoff` has not been run from a clean checkout at release 1.2's
-  commit. Run 010's flow stages come from run 009's clean build at fa096bd,
-  whose stage inputs equal release 1.2's, and its ECO and sign-off runs were
-  made at the commits that its record names. A fresh clone at fe780a6 ran
-  `make gds` and rebuilt a `final.def` equal to run 009's; the ECO and its
-  sign-off were not run there.
 - The Liberty hand-off views have no arcs for `out_data`, `out_valid` and
   `out_ready`, which are timed against a clock generated inside the chip
   (integration notes, section 8).
