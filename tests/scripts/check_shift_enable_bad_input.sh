@@ -19,16 +19,23 @@ if ! NETLIST="$source_db" openroad -no_init -exit scripts/check_shift_enable.tcl
     exit 1
 fi
 
-SOURCE_DB="$source_db" BAD_DB="$out/bad.odb" \
-    openroad -no_init -exit tests/scripts/tie_one_enable_low.tcl > "$out/make_bad.log" 2>&1
-
-set +e
-NETLIST="$out/bad.odb" openroad -no_init -exit scripts/check_shift_enable.tcl > "$out/bad.log" 2>&1
-status=$?
-set -e
-if [ "$status" -ne 1 ]; then
-    echo "check_shift_enable_bad_input: FAIL the proof gave exit $status on a tied-low SCE, see $out/bad.log"
-    exit 1
-fi
-grep "with SCE not held" "$out/bad.log"
-echo "check_shift_enable_bad_input: pass, the tied-low enable was caught"
+# A scan flop's SCE tied low, a root gate's SCE tied low, and an SRAM gate's
+# SCE joined to shift_mode
+for victim in flop gate sram; do
+    VICTIM=$victim SOURCE_DB="$source_db" BAD_DB="$out/bad_$victim.odb" \
+        openroad -no_init -exit tests/scripts/tie_one_enable_low.tcl > "$out/make_bad_$victim.log" 2>&1 || {
+        echo "check_shift_enable_bad_input: FAIL no bad $victim database, see $out/make_bad_$victim.log"
+        exit 1
+    }
+    set +e
+    NETLIST="$out/bad_$victim.odb" openroad -no_init -exit scripts/check_shift_enable.tcl > "$out/bad_$victim.log" 2>&1
+    status=$?
+    set -e
+    if [ "$status" -ne 1 ]; then
+        echo "check_shift_enable_bad_input: FAIL the proof gave exit $status on a bad $victim enable, see $out/bad_$victim.log"
+        exit 1
+    fi
+    grep "held wrong\|with SCE not held" "$out/bad_$victim.log" | grep -v " 0 \(with\|held\)" || true
+    grep "^  " "$out/bad_$victim.log"
+done
+echo "check_shift_enable_bad_input: pass, each bad enable was caught"
