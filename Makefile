@@ -212,34 +212,26 @@ test-checks: $(FLOW)/synth.v
         own-edge-spread own-output-hold own-idle-power own-strict-antenna
 
 # A failing check does not stop the others: each runs, and the target fails
-# at the end if any of them did. The released layout is judged while the ECO
-# is built, and the ECO's sign-off runs beside its own checks.
+# at the end if any of them did. The released layout is the antenna ECO's;
+# its sign-off on both workloads runs beside its own checks.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures
 SIGNOFF_FLAGS ?=
 ECO_LAYOUT    := $(dir $(FLOW))antenna/antenna
 
-signoff: gds
+signoff: antenna-layout
 	@status=0; \
 	mkdir -p $(SIGNOFF_OUT); \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cottonwood \
 	    > $(SIGNOFF_OUT)/cottonwood.log 2>&1 & \
 	main=$$!; \
-	if $(MAKE) --no-print-directory antenna-layout; then \
-	    signoff run signoff/cottonwood-antenna.toml --out $(SIGNOFF_OUT)/cottonwood-antenna \
-	        > $(SIGNOFF_OUT)/cottonwood-antenna.log 2>&1 & \
-	    eco=$$!; \
-	    signoff run signoff/cottonwood-shift.toml -D layout=$(ECO_LAYOUT) --only power,ir \
-	        --out $(SIGNOFF_OUT)/cottonwood-antenna-shift > $(SIGNOFF_OUT)/cottonwood-antenna-shift.log 2>&1 & \
-	    shift=$$!; \
-	    $(MAKE) --no-print-directory -k -j 3 own-checks OWN_LAYOUT=$(ECO_LAYOUT) || status=1; \
-	    wait $$eco || status=1; \
-	    wait $$shift || status=1; \
-	else \
-	    status=1; \
-	fi; \
+	signoff run signoff/cottonwood-shift.toml -D layout=$(ECO_LAYOUT) --only power,ir \
+	    --out $(SIGNOFF_OUT)/cottonwood-shift > $(SIGNOFF_OUT)/cottonwood-shift.log 2>&1 & \
+	shift=$$!; \
+	$(MAKE) --no-print-directory -k -j 3 own-checks OWN_LAYOUT=$(ECO_LAYOUT) || status=1; \
+	wait $$shift || status=1; \
 	wait $$main || status=1; \
-	for run in cottonwood cottonwood-antenna cottonwood-antenna-shift; do \
+	for run in cottonwood cottonwood-shift; do \
 	    [ -f $(SIGNOFF_OUT)/$$run.log ] && echo "$$run: $$(tail -n 1 $(SIGNOFF_OUT)/$$run.log)"; \
 	done; \
 	exit $$status

@@ -457,21 +457,39 @@ foreach pattern {*u_pixel_mux* *u_half_mux*} {
 # Each root clock gate takes its group clock at the top of the tree. All
 # other loads of that net move behind one buffer, the ungated branch, which
 # is delayed after the tree to match the gated subtree.
+# A root gate's registers are counted through the leaf gates below it.
 set root_gates {}
+set leaf_gates {}
 foreach inst [$block getInsts] {
     if {![get_property [get_cells [$inst getName]] is_clock_gate]} {
         continue
     }
-    set registers 0
-    foreach iterm [[[output_iterm $inst] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [get_property [sta_pin $iterm] is_register_clock]} {
-            incr registers
-        }
+    if {[string match "*u_bank_gate*" [$inst getName]]} {
+        lappend leaf_gates $inst
+        continue
     }
-    if {$registers >= 100} {
+    if {[llength [clock_sinks [[output_iterm $inst] getNet]]] >= 100} {
         lappend root_gates $inst
     }
 }
+
+# Each leaf gate goes to the centroid of its bank, so that its subtree is
+# short. The placer puts it nearer its enable logic.
+set dbu [$block getDbUnitsPerMicron]
+foreach gate $leaf_gates {
+    set loads {}
+    foreach iterm [[[output_iterm $gate] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads]} {
+        lassign [centroid $loads] x y
+        $gate setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+        $gate setPlacementStatus PLACED
+    }
+}
+note "[llength $leaf_gates] leaf gates moved to their banks, [llength $root_gates] root gates"
 
 # Root gates that share a group clock share its ungated branch
 set group_clocks [dict create]

@@ -144,11 +144,107 @@ foreach {name x y} $plan {
         [expr {min($x + $width($name) + $halo, $core_x + $core_width)}] \
         [expr {min($y + $height($name) + $halo, $core_y + $core_height)}]]
 }
-close $report
 
 # Rows under the macros and their halos go, so that no rail is left there
 # without a stripe above it
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# ----------------------------------------------------------------------------
+# Diode rows
+# ----------------------------------------------------------------------------
+# The antenna ECO puts its diodes in fill within 40 um of an SRAM input, and
+# release 1.2 found none beside eight of them, seven at the line buffer's west
+# end, where the input FIFO RAM's halo had taken the rows. One row beyond each
+# macro's pin edge, across its pins, is kept free of logic here. Where that
+# row lies in another macro's halo it is made, abutting the row beside it.
+# route.tcl lifts every placement blockage before the fill goes in, so the
+# kept rows fill and the ECO finds its room there.
+set diode_margin 5.0
+set diode_depth  [expr {2 * $site_width * 5}]
+set core_box [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+set diode_strips {}
+foreach name [array names orient] {
+    set inst [find_macro *$name*]
+    set box  [$inst getBBox]
+    set pins_x0 1e9
+    set pins_y0 1e9
+    set pins_x1 -1e9
+    set pins_y1 -1e9
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set pins_x0 [expr {min($pins_x0, [$pin xMin] / double($dbu))}]
+        set pins_y0 [expr {min($pins_y0, [$pin yMin] / double($dbu))}]
+        set pins_x1 [expr {max($pins_x1, [$pin xMax] / double($dbu))}]
+        set pins_y1 [expr {max($pins_y1, [$pin yMax] / double($dbu))}]
+    }
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    switch $orient($name) {
+        MX {
+            set strip_y0 [expr {$core_y + [row_above [expr {$y1 + $halo - $core_y}]]}]
+            set strip [list [expr {$pins_x0 - $diode_margin}] $strip_y0 [expr {$pins_x1 + $diode_margin}] [expr {$strip_y0 + $row_height}]]
+        }
+        R0 {
+            set strip_y1 [expr {$core_y + floor(($y0 - $halo - $core_y) / $row_height + 1e-6) * $row_height}]
+            set strip [list [expr {$pins_x0 - $diode_margin}] [expr {$strip_y1 - $row_height}] [expr {$pins_x1 + $diode_margin}] $strip_y1]
+        }
+        R90 {
+            set strip_x0 [expr {$core_x + ceil(($x1 + $halo - $core_x) / $site_width - 1e-6) * $site_width}]
+            set strip [list $strip_x0 [expr {$pins_y0 - $diode_margin}] [expr {$strip_x0 + $diode_depth}] [expr {$pins_y1 + $diode_margin}]]
+        }
+        R270 {
+            set strip_x1 [expr {$core_x + floor(($x0 - $halo - $core_x) / $site_width + 1e-6) * $site_width}]
+            set strip [list [expr {$strip_x1 - $diode_depth}] [expr {$pins_y0 - $diode_margin}] $strip_x1 [expr {$pins_y1 + $diode_margin}]]
+        }
+    }
+    lassign $strip sx0 sy0 sx1 sy1
+    set strip [list [expr {max($sx0, $core_x)}] [expr {max($sy0, $core_y)}] \
+                    [expr {min($sx1, $core_x + $core_width)}] [expr {min($sy1, $core_y + $core_height)}]]
+    lappend diode_strips $name $strip
+}
+
+# A row segment for the part of a strip that has no row, west or east of
+# the row at its height
+foreach {name strip} $diode_strips {
+    lassign $strip sx0 sy0 sx1 sy1
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set ry0 [expr {[$row_box yMin] / double($dbu)}]
+        if {$ry0 < $sy0 - 1e-6 || $ry0 > $sy1 - $row_height + 1e-6} {
+            continue
+        }
+        set rx0 [expr {[$row_box xMin] / double($dbu)}]
+        set rx1 [expr {[$row_box xMax] / double($dbu)}]
+        set site [$row getSite]
+        set gap {}
+        if {$rx0 > $sx0 + $site_width && $rx0 < $sx1} {
+            set gap [list [expr {$rx0 - $site_width * ceil(($rx0 - $sx0) / $site_width - 1e-6)}] $rx0]
+        } elseif {$rx1 < $sx1 - $site_width && $rx1 > $sx0} {
+            set gap [list $rx1 [expr {$rx1 + $site_width * ceil(($sx1 - $rx1) / $site_width - 1e-6)}]]
+        }
+        if {![llength $gap]} {
+            continue
+        }
+        lassign $gap gx0 gx1
+        foreach other [array names orient] {
+            set other_box [[find_macro *$other*] getBBox]
+            if {$gx0 * $dbu < [$other_box xMax] && [$other_box xMin] < $gx1 * $dbu &&
+                $ry0 * $dbu < [$other_box yMax] && [$other_box yMin] < ($ry0 + $row_height) * $dbu} {
+                error "the diode row of $name would cross $other"
+            }
+        }
+        set sites [expr {round(($gx1 - $gx0) / $site_width)}]
+        odb::dbRow_create $block "[$row getName]_diode" $site [expr {round($gx0 * $dbu)}] [$row_box yMin] \
+            [$row getOrient] [$row getDirection] $sites [expr {round($site_width * $dbu)}]
+    }
+    create_blockage -region $strip
+    puts $report [format "diode row %-20s %10.2f %10.2f %10.2f %10.2f" $name {*}$strip]
+}
 
 # No two macros may overlap
 set placed {}
@@ -162,5 +258,6 @@ foreach {name x y} $plan {
     }
     lappend placed $name $box
 }
+close $report
 
 write_db $flow_dir/macros.odb

@@ -115,6 +115,12 @@ set global_hold  [sta::worst_slack_cmd min]
 # ----------------------------------------------------------------------------
 # Antennas and fill
 # ----------------------------------------------------------------------------
+# The halos and the diode rows have kept logic away from the macros. They go
+# now, so that the fill takes the diode rows and the antenna ECO finds room
+# there beside the SRAM inputs.
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 set diodes_before [llength [instances_of $antenna_cell]]
 repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
 set repair_diodes [expr {[llength [instances_of $antenna_cell]] - $diodes_before}]

@@ -147,7 +147,7 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
 # Scan flops and their clock roots
 # ----------------------------------------------------------------------------
 # A clock pin is traced back to a group mux. The last gate met is the root
-# gate. A flop behind another clock mux (clk_pixel, clk_half) is fixed to the
+# gate, so a bank behind a leaf gate moves with its unit's root gate. A flop behind another clock mux (clk_pixel, clk_half) is fixed to the
 # group that mux takes in test mode, since its functional clock is not clk.
 # A flop behind an odd number of inverters takes the falling edge.
 proc trace_clock {flop} {
@@ -246,10 +246,15 @@ foreach flop $flops {
         lappend members($gate) $flop
     }
 }
+# A leaf gate straight on a group clock (the units that stay clocked between
+# pages) keeps its bank in the group that the RTL gives it. Its enable comes
+# from the unit's logic, whose hold is cut in shift, and does not move with it.
 foreach gate $gates {
     set enable [source_cell [[$gate findITerm GATE] getNet]]
     set enable_register($gate) NULL
-    if {$enable ne "NULL" && [info exists group($enable)] && $root_gate($enable) eq "NULL"} {
+    if {[string match "*u_bank_gate*" [$gate getName]]} {
+        set gate_fixed($gate) 1
+    } elseif {$enable ne "NULL" && [info exists group($enable)] && $root_gate($enable) eq "NULL"} {
         lappend members($gate) $enable
         set root_gate($enable) $gate
         set enable_register($gate) $enable

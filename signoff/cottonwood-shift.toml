@@ -8,7 +8,7 @@ design = "design.json"
 # The layout under judgement; make signoff gives the ECO's with
 # -D layout=build/antenna/antenna
 [vars]
-layout = "build/flow/final"
+layout = "build/antenna/antenna"
 
 [files]
 synth = "build/flow/synth.v"

@@ -136,6 +136,12 @@ reason = "the flow replaces every flip-flop by a scan flop and stitches the chai
 # ============================================================================
 # Power
 # ============================================================================
+# Release 2.0's register-bank clock gating: 20% below release 1.2's 74.05 mW
+# on the halftone workload (run 010)
+[[goal]]
+figure = "power_mw"
+max    = 59.2
+
 [power]
 workload = "test=workload"
 from_ns  = "workload_start_ns"

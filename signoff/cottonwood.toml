@@ -6,5 +6,5 @@ include = ["signoff/cottonwood.limits.toml", "signoff/cottonwood.common.toml"]
 
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+odb   = "build/antenna/antenna.odb"
+gds   = "build/antenna/antenna.gds"
