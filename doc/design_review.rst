@@ -9,8 +9,9 @@ Cottonwood-MRC design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Findings 1 to 14 come from that review, findings 15
 to 19 from a second reading of the plan, and findings 20 to 22 from the
-sign-off run of the first frozen layout (run 007). Findings 1 to 7 are serious,
-as are 15 to 17, 19, 20 and 21.
+sign-off run of the first frozen layout (run 007), and findings 23 to 25 from
+a review of the register-bank clock gating planned for release 2.0. Findings 1
+to 7 are serious, as are 15 to 17, 19 to 21 and 23 to 25.
 
 The table gives each finding's failing case, its fix and the test or run that
 covers it. The last column states whether that test exists in the project now and has
@@ -158,3 +159,21 @@ been run on the design; the runs are recorded in ``runs/``.
      - The falling-edge run heads chain 6 right after its lockup latch, never at the chain's end.
      - The scan shift simulation's load, capture and unload, with a captured value checked at every flop of every chain.
      - yes
+   * - 23
+     - A gated bank that still recirculates through its enable multiplexer holds its value whether its gate is stuck open or closed, so such mutants leave every packet unchanged and the locked bench can never catch them.
+     - serious
+     - A gated bank has no recirculating multiplexer: its flops load on every edge of their leaf gate, so the gate alone holds them.
+     - The sign-off mutants check on the gated RTL with the locked bench; its gatesim and equivalence checks.
+     - partly; the bench passes on the gated RTL, mutants not yet run on it to a verdict
+   * - 24
+     - The coder's byte buffer loads about once in eight decisions, but its enable follows the renormalization count at the end of the coder loop that sets the 8.33 ns clock, and a leaf gate clocked earlier than its flops plus its setup would make that loop miss 120 MHz at the slow corner.
+     - serious
+     - The gating rule also asks for enable slack in the synthesized netlist, at the slow corner with OCV and uncertainty, of at least the gate's insertion delay plus its setup. The byte buffer, the coded-byte output and the state write-back keep their multiplexers.
+     - The generated list of banks with each enable's slack; setup at the slow corner at placement and in the sign-off run.
+     - partly; the coder loop's banks are ungated, placement setup +0.250 ns; no sign-off run yet
+   * - 25
+     - The SRAM clock gates are clock-gate wrappers too. One shift rule for every gate (SCE from shift_mode, proved 1) either fails at the eight SRAM gates or clocks the macros in shift, whose inputs come from shifting registers of other groups and would write them on every shift edge.
+     - serious
+     - Only the root and leaf gates take SCE from shift_mode. The SRAM gates keep GATE and SCE at 0 while scan_en is 1.
+     - ``scripts/check_shift_enable.tcl`` under the shift case analysis and its bad input (an SRAM gate's SCE joined to shift_mode); the bench's check that no SRAM clock pin has an edge while scan_en is 1.
+     - yes; proof and bad input run on release 1.2's stitched netlist

@@ -247,13 +247,13 @@ foreach flop $flops {
     }
 }
 # A leaf gate straight on a group clock (the units that stay clocked between
-# pages) keeps its bank in the group that the RTL gives it. Its enable comes
-# from the unit's logic, whose hold is cut in shift, and does not move with it.
+# pages) moves with its bank as one unit of the fill. Its enable comes from
+# the unit's logic, whose hold is cut in shift, and does not move with it.
 foreach gate $gates {
     set enable [source_cell [[$gate findITerm GATE] getNet]]
     set enable_register($gate) NULL
     if {[string match "*u_bank_gate*" [$gate getName]]} {
-        set gate_fixed($gate) 1
+        set leaf_unit($gate) 1
     } elseif {$enable ne "NULL" && [info exists group($enable)] && $root_gate($enable) eq "NULL"} {
         lappend members($gate) $enable
         set root_gate($enable) $gate
@@ -303,6 +303,11 @@ foreach gate $gates {
     if {$gate_fixed($gate)} {
         set g $gate_group($gate)
         set fixed_moments($g) [add_moments $fixed_moments($g) $gate_moments($gate)]
+    } elseif {[info exists leaf_unit($gate)]} {
+        set weight($gate) [llength $members($gate)]
+        lassign $gate_moments($gate) n sx sy
+        set location($gate) [list [expr {$sx / $n}] [expr {$sy / $n}]]
+        lappend free_flops $gate
     } else {
         lappend free_gates $gate
     }
@@ -347,22 +352,45 @@ proc group_targets {fixed_counts total} {
     return $targets
 }
 
-# Free flops go to the nearest group with room, nearest pairs first
+# Free flops go to the nearest group with room, nearest pairs first. The
+# leaf gate units go before the single flops, so that each finds room whole.
+proc item_weight {item} {
+    return [expr {[info exists ::weight($item)] ? $::weight($item) : 1}]
+}
+
+proc item_moments {item} {
+    if {[info exists ::weight($item)]} {
+        return $::gate_moments($item)
+    }
+    return [moments [list $item]]
+}
+
 proc fill_groups {free centroids room} {
-    set pairs {}
-    foreach flop $free {
-        set g 0
-        foreach centroid $centroids {
-            lappend pairs [list [distance $::location($flop) $centroid] $g $flop]
-            incr g
+    set chosen [dict create]
+    foreach units {1 0} {
+        set pairs {}
+        foreach flop $free {
+            if {[info exists ::weight($flop)] != $units} {
+                continue
+            }
+            set g 0
+            foreach centroid $centroids {
+                lappend pairs [list [distance $::location($flop) $centroid] $g $flop]
+                incr g
+            }
+        }
+        foreach pair [lsort -real -index 0 $pairs] {
+            lassign $pair length g flop
+            set weight [item_weight $flop]
+            if {![dict exists $chosen $flop] && [lindex $room $g] >= $weight} {
+                dict set chosen $flop $g
+                lset room $g [expr {[lindex $room $g] - $weight}]
+            }
         }
     }
-    set chosen [dict create]
-    foreach pair [lsort -real -index 0 $pairs] {
-        lassign $pair length g flop
-        if {![dict exists $chosen $flop] && [lindex $room $g] > 0} {
-            dict set chosen $flop $g
-            lset room $g [expr {[lindex $room $g] - 1}]
+    foreach flop $free {
+        if {![dict exists $chosen $flop]} {
+            error "scan: no group has room for [plain_name $flop]"
         }
     }
     return $chosen
@@ -411,7 +439,7 @@ proc assign_free {gate_map} {
             set whole($g) $sum($g)
         }
         dict for {flop g} $chosen {
-            set whole($g) [add_moments $whole($g) [moments [list $flop]]]
+            set whole($g) [add_moments $whole($g) [item_moments $flop]]
         }
         set centroids [lmap g [lsort -integer [array names whole]] {centroid $whole($g) $core_center}]
     }
@@ -492,7 +520,15 @@ foreach gate $free_gates g $gate_map {
     }
 }
 dict for {flop g} $chosen {
-    if {$group($flop) != $g} {
+    if {[info exists leaf_unit($flop)]} {
+        if {$gate_group($flop) != $g} {
+            reconnect $flop CLK $group_clock($g)
+            incr moved_gates
+        }
+        foreach member $members($flop) {
+            set group($member) $g
+        }
+    } elseif {$group($flop) != $g} {
         reconnect $flop CLK $group_clock($g)
         set group($flop) $g
         incr moved_flops
@@ -972,7 +1008,13 @@ lappend lines ""
 lappend lines "Root clock gates, with the groups they came from and went to"
 lappend lines [format "%-48s %6s %6s %6s" gate flops from to]
 foreach gate $gates {
-    set to [expr {$gate_fixed($gate) ? $gate_group($gate) : [lindex $gate_map [lsearch $free_gates $gate]]}]
+    if {$gate_fixed($gate)} {
+        set to $gate_group($gate)
+    } elseif {[info exists leaf_unit($gate)]} {
+        set to [dict get $chosen $gate]
+    } else {
+        set to [lindex $gate_map [lsearch $free_gates $gate]]
+    }
     lappend lines [format "%-48s %6d %6d %6d" [plain_name $gate] [llength $members($gate)] $gate_group($gate) $to]
 }
 

@@ -116,8 +116,8 @@ module config_registers (
 
   logic [2:0]  entry_valid;
   logic [2:0]  entry_valid_next;
-  logic [24:0] entry_word [3];
-  word_kind_t  entry_kind [3];
+  logic [2:0][24:0] entry_word;
+  word_kind_t [2:0] entry_kind;
   logic [2:0]  write_pick;
   logic [2:0]  read_pick;
   logic        fifo_take;
@@ -157,11 +157,18 @@ module config_registers (
   assign entry_valid_next = (entry_valid & ~({3{consume}} & read_pick)) | ({3{fifo_take}} & write_pick);
 
   for (genvar entry = 0; entry < 3; entry++) begin : g_entry
-    always_ff @(posedge clk) begin
-      if (fifo_take && write_pick[entry]) begin
-        entry_word[entry] <= fifo_word;
-        entry_kind[entry] <= decode_word(fifo_word);
-      end
+    logic clk_bank_entry;
+
+    clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (fifo_take & write_pick[entry]),
+      .test_enable (shift_mode),
+      .gated_clk   (clk_bank_entry)
+    );
+
+    always_ff @(posedge clk_bank_entry) begin
+      entry_word[entry] <= fifo_word;
+      entry_kind[entry] <= decode_word(fifo_word);
     end
   end
 
@@ -225,6 +232,7 @@ module config_registers (
   logic close_now;
   logic take_pixel;
   logic drop_pixel;
+  logic strip_done;
   logic page_last_pixel;
   logic open_now;
   logic status_now;
@@ -241,7 +249,8 @@ module config_registers (
 
   assign take_pixel      = head_pixel & page_open & segment_free;
   assign drop_pixel      = head_pixel & ~page_open;
-  assign page_last_pixel = (pixels_left == 16'd1) & (strips_left == 12'd1);
+  assign strip_done      = pixels_left == 16'd1;
+  assign page_last_pixel = strip_done & (strips_left == 12'd1);
 
   // Page start and a status read outside a page need the gated clocks running
   assign open_now     = is_page_start & ~page_unfinished & awake & segment_free & control_free;
@@ -257,25 +266,63 @@ module config_registers (
   // --------------------------------------------------------------------------
   // Settings
   // --------------------------------------------------------------------------
+  // Every gate of a bank with an asynchronous reset is also open while
+  // rst_n is low. A reset that is low from time zero has no falling edge,
+  // so simulation applies it only at a clock edge.
+  logic clk_bank_line_width;
+  logic clk_bank_strip_count;
+  logic clk_bank_threshold;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line_width     <= 13'd5120;
-      strip_count    <= 12'd877;
-      flat_threshold <= 8'd32;
-      irq_enable     <= 4'd0;
+      irq_enable <= 4'd0;
+    end else if (is_irq_enable) begin
+      irq_enable <= head_word[3:0];
+    end
+  end
+
+  clock_gate u_bank_gate_line_width (
+    .clk         (clk),
+    .enable      (~rst_n | (setting_now & is_line_width & width_valid)),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_line_width)
+  );
+
+  always_ff @(posedge clk_bank_line_width or negedge rst_n) begin
+    if (!rst_n) begin
+      line_width <= 13'd5120;
     end else begin
-      if (setting_now & is_line_width & width_valid) begin
-        line_width <= head_word[12:0];
-      end
-      if (setting_now & is_strip_count & count_valid) begin
-        strip_count <= head_word[11:0];
-      end
-      if (is_flat_threshold) begin
-        flat_threshold <= head_word[7:0];
-      end
-      if (is_irq_enable) begin
-        irq_enable <= head_word[3:0];
-      end
+      line_width <= head_word[12:0];
+    end
+  end
+
+  clock_gate u_bank_gate_strip_count (
+    .clk         (clk),
+    .enable      (~rst_n | (setting_now & is_strip_count & count_valid)),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_strip_count)
+  );
+
+  always_ff @(posedge clk_bank_strip_count or negedge rst_n) begin
+    if (!rst_n) begin
+      strip_count <= 12'd877;
+    end else begin
+      strip_count <= head_word[11:0];
+    end
+  end
+
+  clock_gate u_bank_gate_threshold (
+    .clk         (clk),
+    .enable      (~rst_n | is_flat_threshold),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_threshold)
+  );
+
+  always_ff @(posedge clk_bank_threshold or negedge rst_n) begin
+    if (!rst_n) begin
+      flat_threshold <= 8'd32;
+    end else begin
+      flat_threshold <= head_word[7:0];
     end
   end
 
@@ -305,22 +352,58 @@ module config_registers (
   // the gated clocks of their consumers. They change only after awake or
   // while an open page holds the clock request, so no change is lost while
   // the gates are closed.
-  always_ff @(posedge clk_segment or negedge rst_n) begin
+  logic clk_bank_strip_pixels;
+  logic clk_bank_pixels_left;
+  logic clk_bank_strips_left;
+
+  clock_gate u_bank_gate_strip_pixels (
+    .clk         (clk_segment),
+    .enable      (~rst_n | open_now),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_strip_pixels)
+  );
+
+  always_ff @(posedge clk_bank_strip_pixels or negedge rst_n) begin
     if (!rst_n) begin
       strip_pixels <= 16'd0;
-      pixels_left  <= 16'd0;
-      strips_left  <= 12'd0;
-    end else if (open_now) begin
+    end else begin
       strip_pixels <= {line_width, 3'd0};
-      pixels_left  <= {line_width, 3'd0};
-      strips_left  <= strip_count;
-    end else if (take_pixel) begin
-      if (pixels_left == 16'd1) begin
-        pixels_left <= strip_pixels;
-        strips_left <= strips_left - 12'd1;
-      end else begin
-        pixels_left <= pixels_left - 16'd1;
-      end
+    end
+  end
+
+  clock_gate u_bank_gate_pixels_left (
+    .clk         (clk_segment),
+    .enable      (~rst_n | open_now | take_pixel),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_pixels_left)
+  );
+
+  always_ff @(posedge clk_bank_pixels_left or negedge rst_n) begin
+    if (!rst_n) begin
+      pixels_left <= 16'd0;
+    end else if (open_now) begin
+      pixels_left <= {line_width, 3'd0};
+    end else if (strip_done) begin
+      pixels_left <= strip_pixels;
+    end else begin
+      pixels_left <= pixels_left - 16'd1;
+    end
+  end
+
+  clock_gate u_bank_gate_strips_left (
+    .clk         (clk_segment),
+    .enable      (~rst_n | open_now | (take_pixel & strip_done)),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_strips_left)
+  );
+
+  always_ff @(posedge clk_bank_strips_left or negedge rst_n) begin
+    if (!rst_n) begin
+      strips_left <= 12'd0;
+    end else if (open_now) begin
+      strips_left <= strip_count;
+    end else begin
+      strips_left <= strips_left - 12'd1;
     end
   end
 
@@ -332,21 +415,37 @@ module config_registers (
   // from one kind of word.
   always_ff @(posedge clk_segment or negedge rst_n) begin
     if (!rst_n) begin
-      segment_valid     <= 1'b0;
+      segment_valid <= 1'b0;
+    end else if (segment_free) begin
+      segment_valid <= take_pixel | open_now | close_now;
+    end
+  end
+
+  // The command fields load only while a head word waits, which covers every
+  // edge that sets segment_valid. Outside those edges they hold a stale word
+  // that no one reads without the valid bit.
+  logic clk_bank_segment;
+
+  clock_gate u_bank_gate_segment (
+    .clk         (clk_segment),
+    .enable      (~rst_n | (segment_free & head_valid)),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_segment)
+  );
+
+  always_ff @(posedge clk_bank_segment or negedge rst_n) begin
+    if (!rst_n) begin
       segment_kind      <= KIND_PIXEL;
       segment_page_last <= 1'b0;
-    end else if (segment_free) begin
-      segment_valid     <= take_pixel | open_now | close_now;
+    end else begin
       segment_kind      <= head_pixel ? KIND_PIXEL : (page_open ? KIND_CLOSE : KIND_OPEN);
       segment_page_last <= page_last_pixel;
     end
   end
 
-  always_ff @(posedge clk_segment) begin
-    if (segment_free) begin
-      segment_data      <= data_page_start ? {14'd0, line_width[12:3]} : head_word[23:0];
-      segment_threshold <= flat_threshold;
-    end
+  always_ff @(posedge clk_bank_segment) begin
+    segment_data      <= data_page_start ? {14'd0, line_width[12:3]} : head_word[23:0];
+    segment_threshold <= flat_threshold;
   end
 
   // --------------------------------------------------------------------------
@@ -354,11 +453,28 @@ module config_registers (
   // --------------------------------------------------------------------------
   always_ff @(posedge clk_packet or negedge rst_n) begin
     if (!rst_n) begin
-      control_valid   <= 1'b0;
+      control_valid <= 1'b0;
+    end else if (control_free) begin
+      control_valid <= open_now | status_now;
+    end
+  end
+
+  // Status and payload load only at a page start or status read word, the
+  // two words that can set control_valid.
+  logic clk_bank_control;
+
+  clock_gate u_bank_gate_control (
+    .clk         (clk_packet),
+    .enable      (~rst_n | (control_free & (is_page_start | is_status_read))),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_control)
+  );
+
+  always_ff @(posedge clk_bank_control or negedge rst_n) begin
+    if (!rst_n) begin
       control_status  <= 1'b0;
       control_payload <= 32'd0;
-    end else if (control_free) begin
-      control_valid   <= open_now | status_now;
+    end else begin
       control_status  <= data_status_read;
       control_payload <= data_status_read ? {status, irq_enable, dropped_upper, dropped_low} : {7'd0, line_width, strip_count};
     end
@@ -392,22 +508,50 @@ module config_registers (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dropped_low   <= 12'd0;
-      dropped_high  <= 12'd0;
-      dropped_carry <= 1'b0;
-    end else if (drop_pixel) begin
-      if (!dropped_full) begin
-        dropped_low <= dropped_low + 12'd1;
-      end
-      dropped_high  <= dropped_upper;
-      dropped_carry <= dropped_wrap & ~dropped_full;
-    end else if (status_clear[2]) begin
-      dropped_low   <= 12'd0;
-      dropped_high  <= 12'd0;
       dropped_carry <= 1'b0;
     end else begin
-      dropped_high  <= dropped_upper;
-      dropped_carry <= 1'b0;
+      dropped_carry <= drop_pixel & dropped_wrap & ~dropped_full;
+    end
+  end
+
+  logic dropped_clear;
+  logic clk_bank_dropped_low;
+  logic clk_bank_dropped_high;
+
+  assign dropped_clear = status_clear[2] & ~drop_pixel;
+
+  clock_gate u_bank_gate_dropped_low (
+    .clk         (clk),
+    .enable      (~rst_n | (drop_pixel & ~dropped_full) | dropped_clear),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_dropped_low)
+  );
+
+  always_ff @(posedge clk_bank_dropped_low or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_low <= 12'd0;
+    end else if (dropped_clear) begin
+      dropped_low <= 12'd0;
+    end else begin
+      dropped_low <= dropped_low + 12'd1;
+    end
+  end
+
+  // The high half changes only with a carry or a clear
+  clock_gate u_bank_gate_dropped_high (
+    .clk         (clk),
+    .enable      (~rst_n | dropped_carry | dropped_clear),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_dropped_high)
+  );
+
+  always_ff @(posedge clk_bank_dropped_high or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_high <= 12'd0;
+    end else if (dropped_clear) begin
+      dropped_high <= 12'd0;
+    end else begin
+      dropped_high <= dropped_upper;
     end
   end
 

@@ -52,6 +52,7 @@ module context_former (
   logic         queue_idle;
   logic         fetch_row_end;
   logic         fetch_start;
+  logic         strip_take;
 
   // Request, macro and capture stages of each read
   logic [2:0]   pipe_valid;
@@ -77,6 +78,7 @@ module context_former (
                        + {2'd0, record_valid};
   assign fetch_row_end = fetch_block == fetch_width - 10'd1;
   assign fetch_start   = (fetch_state == FETCH_RUN) & ((queue_count + in_flight) < 3'(DEPTH));
+  assign strip_take    = (fetch_state == FETCH_IDLE) & strip_valid & ~strip_done;
 
   assign read_valid   = fetch_start;
   assign read_address = fetch_block;
@@ -84,9 +86,6 @@ module context_former (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_state     <= FETCH_IDLE;
-      fetch_width     <= 10'd0;
-      fetch_page_last <= 1'b0;
-      fetch_top       <= 1'b0;
       fetch_row       <= 3'd0;
       fetch_block     <= 10'd0;
       page_continues  <= 1'b0;
@@ -99,10 +98,7 @@ module context_former (
       case (fetch_state)
         // strip_done is still high for one cycle after the drain
         FETCH_IDLE: begin
-          if (strip_valid & ~strip_done) begin
-            fetch_width     <= strip_width;
-            fetch_page_last <= strip_last;
-            fetch_top       <= ~page_continues;
+          if (strip_take) begin
             fetch_row       <= 3'd0;
             fetch_block     <= 10'd0;
             if (page_continues) begin
@@ -145,6 +141,28 @@ module context_former (
           end
         end
       endcase
+    end
+  end
+
+  // Strip settings
+  logic clk_bank_strip;
+
+  clock_gate u_bank_gate_strip (
+    .clk         (clk),
+    .enable      (strip_take),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_strip)
+  );
+
+  always_ff @(posedge clk_bank_strip or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_width     <= 10'd0;
+      fetch_page_last <= 1'b0;
+      fetch_top       <= 1'b0;
+    end else begin
+      fetch_width     <= strip_width;
+      fetch_page_last <= strip_last;
+      fetch_top       <= ~page_continues;
     end
   end
 
@@ -191,14 +209,33 @@ module context_former (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (line_store) begin
-      line_address <= pipe_address[2];
-      line_wdata   <= {4{read_data[63:48]}};
-      line_wmask   <= 64'hFFFF << {pipe_lane[2], 4'd0};
-    end else if (line_read) begin
-      line_address <= fetch_block[9:2];
-    end
+  // Line buffer address
+  logic clk_bank_line_address;
+
+  clock_gate u_bank_gate_line_address (
+    .clk         (clk),
+    .enable      (line_store | line_read),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_line_address)
+  );
+
+  always_ff @(posedge clk_bank_line_address) begin
+    line_address <= line_store ? pipe_address[2] : fetch_block[9:2];
+  end
+
+  // Line buffer write data and mask
+  logic clk_bank_line_data;
+
+  clock_gate u_bank_gate_line_data (
+    .clk         (clk),
+    .enable      (line_store),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_line_data)
+  );
+
+  always_ff @(posedge clk_bank_line_data) begin
+    line_wdata <= {4{read_data[63:48]}};
+    line_wmask <= 64'hFFFF << {pipe_lane[2], 4'd0};
   end
 
   sram_1p_256x64 u_line_buffer (
@@ -272,14 +309,22 @@ module context_former (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pipe_valid[2]) begin
-      staged_current  <= record_current;
-      staged_above1   <= record_above1;
-      staged_above2   <= record_above2;
-      staged_row_end  <= pipe_row_end[2];
-      staged_page_end <= pipe_page_end[2];
-    end
+  // Staged record
+  logic clk_bank_staged;
+
+  clock_gate u_bank_gate_staged (
+    .clk         (clk),
+    .enable      (pipe_valid[2]),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_staged)
+  );
+
+  always_ff @(posedge clk_bank_staged) begin
+    staged_current  <= record_current;
+    staged_above1   <= record_above1;
+    staged_above2   <= record_above2;
+    staged_row_end  <= pipe_row_end[2];
+    staged_page_end <= pipe_page_end[2];
   end
 
   // --------------------------------------------------------------------------
@@ -305,37 +350,65 @@ module context_former (
   end
 
   // The load select of each entry is decoded for both cases of pop, which
-  // comes late from the coder's ready.
+  // comes late from the coder's ready. Each entry has its own leaf gate. The
+  // last entry loads only from the staged record and holds on a pop that
+  // does not refill it, since it is empty after that pop.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_queue
-    logic load_kept;
-    logic load_shifted;
+    logic       load_kept;
+    logic       load_shifted;
+    logic       load;
+    logic       clk_bank_entry;
+    logic [7:0] current;
+    logic [7:0] above1;
+    logic [7:0] above2;
+    logic       row_end;
+    logic       page_end;
 
     assign load_kept    = push & (queue_count == 3'(entry));
     assign load_shifted = push & (queue_count == 3'(entry + 1));
 
-    always_ff @(posedge clk) begin
-      if (pop) begin
-        if (load_shifted) begin
-          queue_current[entry]  <= staged_current;
-          queue_above1[entry]   <= staged_above1;
-          queue_above2[entry]   <= staged_above2;
-          queue_row_end[entry]  <= staged_row_end;
-          queue_page_end[entry] <= staged_page_end;
-        end else if (entry < DEPTH - 1) begin
-          queue_current[entry]  <= queue_current[entry + 1];
-          queue_above1[entry]   <= queue_above1[entry + 1];
-          queue_above2[entry]   <= queue_above2[entry + 1];
-          queue_row_end[entry]  <= queue_row_end[entry + 1];
-          queue_page_end[entry] <= queue_page_end[entry + 1];
+    clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (shift_mode),
+      .gated_clk   (clk_bank_entry)
+    );
+
+    if (entry < DEPTH - 1) begin : g_shift
+      assign load = pop | load_kept;
+
+      always_ff @(posedge clk_bank_entry) begin
+        if (pop & ~load_shifted) begin
+          current  <= queue_current[entry + 1];
+          above1   <= queue_above1[entry + 1];
+          above2   <= queue_above2[entry + 1];
+          row_end  <= queue_row_end[entry + 1];
+          page_end <= queue_page_end[entry + 1];
+        end else begin
+          current  <= staged_current;
+          above1   <= staged_above1;
+          above2   <= staged_above2;
+          row_end  <= staged_row_end;
+          page_end <= staged_page_end;
         end
-      end else if (load_kept) begin
-        queue_current[entry]  <= staged_current;
-        queue_above1[entry]   <= staged_above1;
-        queue_above2[entry]   <= staged_above2;
-        queue_row_end[entry]  <= staged_row_end;
-        queue_page_end[entry] <= staged_page_end;
+      end
+    end else begin : g_tail
+      assign load = pop ? load_shifted : load_kept;
+
+      always_ff @(posedge clk_bank_entry) begin
+        current  <= staged_current;
+        above1   <= staged_above1;
+        above2   <= staged_above2;
+        row_end  <= staged_row_end;
+        page_end <= staged_page_end;
       end
     end
+
+    assign queue_current[entry]  = current;
+    assign queue_above1[entry]   = above1;
+    assign queue_above2[entry]   = above2;
+    assign queue_row_end[entry]  = row_end;
+    assign queue_page_end[entry] = page_end;
   end
 
   // --------------------------------------------------------------------------
@@ -398,14 +471,35 @@ module context_former (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Decision output register
+  // --------------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dec_valid   <= 1'b0;
+      dec_valid <= 1'b0;
+    end else if (output_free) begin
+      dec_valid <= emit;
+    end
+  end
+
+  // The decision fields load with emit alone, which already holds
+  // output_free. output_free is high nearly all the time, while the coder
+  // reads these fields only with dec_valid.
+  logic clk_bank_output;
+
+  clock_gate u_bank_gate_output (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_output)
+  );
+
+  always_ff @(posedge clk_bank_output or negedge rst_n) begin
+    if (!rst_n) begin
       dec_context <= 10'd0;
       dec_bit     <= 1'b0;
       dec_last    <= 1'b0;
-    end else if (output_free) begin
-      dec_valid   <= emit;
+    end else begin
       dec_context <= {window2[0], window2[1], window2[2],
                       window1[0], window1[1], window1[2], window1[3], window1[4],
                       window0[0], window0[1]};

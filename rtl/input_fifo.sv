@@ -48,7 +48,8 @@ module input_fifo (
   logic [BUFFER_DEPTH-1:0]       kept_valid;
   logic [BUFFER_DEPTH-1:0]       load_slot;
   logic [BUFFER_DEPTH-1:0][24:0] buffer_word;
-  logic [BUFFER_DEPTH-1:0][24:0] kept_word;
+  logic                          clk_bank_read_pointer;
+  logic                          clk_bank_read_data;
 
   // ==========================================================================
   // Write side, pixel clock
@@ -121,24 +122,44 @@ module input_fifo (
   // flops or the buffer.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      read_pointer    <= '0;
-      read_gray       <= '0;
       read_pending    <= 1'b0;
       read_data_valid <= 1'b0;
       credit_count    <= '0;
     end else begin
-      if (read_request) begin
-        read_pointer <= read_pointer_next;
-        read_gray    <= read_pointer_next ^ (read_pointer_next >> 1);
-      end
       read_pending    <= read_request;
       read_data_valid <= read_pending;
       credit_count    <= credit_count + 3'(read_request) - 3'(pop);
     end
   end
 
-  // Capture at the macro pins
-  always_ff @(posedge clk_core) begin
+  // Read pointer, with the gate also open in reset because a reset that is
+  // low from time zero has no falling edge in simulation
+  clock_gate u_bank_gate_read_pointer (
+    .clk         (clk_core),
+    .enable      (read_request | ~core_rst_n),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_read_pointer)
+  );
+
+  always_ff @(posedge clk_bank_read_pointer or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_pointer <= '0;
+      read_gray    <= '0;
+    end else begin
+      read_pointer <= read_pointer_next;
+      read_gray    <= read_pointer_next ^ (read_pointer_next >> 1);
+    end
+  end
+
+  // Capture at the macro pins, clocked only at the edge that ends a read
+  clock_gate u_bank_gate_read_data (
+    .clk         (clk_core),
+    .enable      (read_pending),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_read_data)
+  );
+
+  always_ff @(posedge clk_bank_read_data) begin
     read_data <= ram_rdata[24:0];
   end
 
@@ -151,7 +172,6 @@ module input_fifo (
   // entry that is free after the shift.
   assign pop        = buffer_valid[0] & rd_ready;
   assign kept_valid = pop ? buffer_valid >> 1 : buffer_valid;
-  assign kept_word  = pop ? buffer_word >> 25 : buffer_word;
   assign load_slot  = read_data_valid ? (kept_valid + 1'b1) & ~kept_valid : '0;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -162,9 +182,31 @@ module input_fifo (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
-      buffer_word[entry] <= load_slot[entry] ? read_data : kept_word[entry];
+  // An entry is clocked only when it takes a new word or the valid word
+  // above it. A pop leaves the entries above the last valid one unclocked,
+  // since their words are no longer read.
+  for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_entry
+    logic        load;
+    logic [24:0] next_word;
+    logic        clk_bank_entry;
+
+    if (entry == BUFFER_DEPTH - 1) begin : g_top
+      assign load      = load_slot[entry];
+      assign next_word = read_data;
+    end else begin : g_lower
+      assign load      = load_slot[entry] | (pop & buffer_valid[entry+1]);
+      assign next_word = load_slot[entry] ? read_data : buffer_word[entry+1];
+    end
+
+    clock_gate u_bank_gate (
+      .clk         (clk_core),
+      .enable      (load),
+      .test_enable (shift_mode),
+      .gated_clk   (clk_bank_entry)
+    );
+
+    always_ff @(posedge clk_bank_entry) begin
+      buffer_word[entry] <= next_word;
     end
   end
 

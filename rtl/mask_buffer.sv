@@ -43,20 +43,23 @@ module mask_buffer (
   assign strip_last  = last[read_half];
 
   for (genvar half = 0; half < 2; half++) begin : g_half
+    logic       commit_hit;
+    logic       clk_bank_commit;
+    logic [9:0] half_width;
+    logic       half_last;
+
+    assign commit_hit = commit_valid & (commit_half == half[0]);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         written[half]   <= 1'b0;
         committed[half] <= 1'b0;
-        width[half]     <= 10'd0;
-        last[half]      <= 1'b0;
       end else begin
         if (write_valid && write_half == half[0]) begin
           written[half] <= 1'b1;
         end
-        if (commit_valid && commit_half == half[0]) begin
+        if (commit_hit) begin
           committed[half] <= 1'b1;
-          width[half]     <= commit_width;
-          last[half]      <= commit_last;
         end
         if (strip_done && read_half == half[0]) begin
           written[half]   <= 1'b0;
@@ -64,6 +67,27 @@ module mask_buffer (
         end
       end
     end
+
+    // Strip width and last flag
+    clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (commit_hit),
+      .test_enable (shift_mode),
+      .gated_clk   (clk_bank_commit)
+    );
+
+    always_ff @(posedge clk_bank_commit or negedge rst_n) begin
+      if (!rst_n) begin
+        half_width <= 10'd0;
+        half_last  <= 1'b0;
+      end else begin
+        half_width <= commit_width;
+        half_last  <= commit_last;
+      end
+    end
+
+    assign width[half] = half_width;
+    assign last[half]  = half_last;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -79,6 +103,8 @@ module mask_buffer (
   // --------------------------------------------------------------------------
   // Index: 0 half A main, 1 half A tail, 2 half B main, 3 half B tail. A half
   // is either written or read, never both, so each macro sees one port.
+  // The address and write data registers load on every edge of their leaf
+  // gates, with no hold multiplexer, so the gate alone keeps their value.
   logic [3:0]  macro_enable;
   logic [3:0]  macro_write;
   logic [8:0]  macro_address [4];
@@ -90,8 +116,10 @@ module mask_buffer (
     localparam logic HALF = 1'(macro / 2);
     localparam logic TAIL = 1'(macro % 2);
 
-    logic write_hit;
-    logic read_hit;
+    logic       write_hit;
+    logic       read_hit;
+    logic       clk_bank_address;
+    logic [8:0] address;
 
     assign write_hit = write_valid & (write_half == HALF) & (write_address[9] == TAIL);
     assign read_hit  = read_valid & (read_half == HALF) & (read_address[9] == TAIL);
@@ -106,11 +134,19 @@ module mask_buffer (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (write_hit | read_hit) begin
-        macro_address[macro] <= write_hit ? write_address[8:0] : read_address[8:0];
-      end
+    // Macro address
+    clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (write_hit | read_hit),
+      .test_enable (shift_mode),
+      .gated_clk   (clk_bank_address)
+    );
+
+    always_ff @(posedge clk_bank_address) begin
+      address <= write_hit ? write_address[8:0] : read_address[8:0];
     end
+
+    assign macro_address[macro] = address;
 
     // Read data is taken straight from the macro pins
     always_ff @(posedge clk) begin
@@ -118,10 +154,18 @@ module mask_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      macro_wdata <= write_data;
-    end
+  // Write data
+  logic clk_bank_write;
+
+  clock_gate u_bank_gate_write (
+    .clk         (clk),
+    .enable      (write_valid),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_write)
+  );
+
+  always_ff @(posedge clk_bank_write) begin
+    macro_wdata <= write_data;
   end
 
   // --------------------------------------------------------------------------

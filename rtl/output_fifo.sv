@@ -35,9 +35,10 @@ module output_fifo (
   logic [BUFFER_DEPTH-1:0]       kept_valid;
   logic [BUFFER_DEPTH-1:0]       load_slot;
   logic [BUFFER_DEPTH-1:0][15:0] buffer_word;
-  logic [BUFFER_DEPTH-1:0][15:0] kept_word;
   logic                          data_enable;
   logic                          clk_data;
+  logic                          clk_bank_write_pointer;
+  logic                          clk_bank_read_data;
 
   // clk_half is divided from clk and each of its rising edges is a rising
   // edge of clk, so both pointers are plain registers and each side reads
@@ -60,11 +61,26 @@ module output_fifo (
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      write_pointer <= '0;
-      wr_ready      <= 1'b1;
+      wr_ready <= 1'b1;
     end else begin
-      write_pointer <= write_pointer_next;
-      wr_ready      <= (write_pointer_next ^ read_pointer) != 9'h100;
+      wr_ready <= (write_pointer_next ^ read_pointer) != 9'h100;
+    end
+  end
+
+  // The gate is also open in reset, because a reset that is low from time
+  // zero has no falling edge in simulation
+  clock_gate u_bank_gate_write_pointer (
+    .clk         (clk_core),
+    .enable      (write_accept | ~core_rst_n),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_write_pointer)
+  );
+
+  always_ff @(posedge clk_bank_write_pointer or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer + 9'd1;
     end
   end
 
@@ -92,6 +108,10 @@ module output_fifo (
   assign ram_empty  = read_pointer == write_pointer;
   assign read_request = !ram_empty && credit_count < 2'(BUFFER_DEPTH);
 
+  // The read pointer keeps its multiplexer. Its load enable follows the
+  // write pointer on clk, and a gate latch on clk_half would take it in the
+  // same time step as the divider's edge, where zero-delay simulation lets
+  // it differ from the flops that read it.
   always_ff @(posedge clk_half or negedge half_rst_n) begin
     if (!half_rst_n) begin
       read_pointer    <= '0;
@@ -120,8 +140,15 @@ module output_fifo (
     .gated_clk   (clk_data)
   );
 
-  // Capture at the macro pins
-  always_ff @(posedge clk_data) begin
+  // Capture at the macro pins, clocked only at the edge that ends a read
+  clock_gate u_bank_gate_read_data (
+    .clk         (clk_data),
+    .enable      (read_pending),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_read_data)
+  );
+
+  always_ff @(posedge clk_bank_read_data) begin
     read_data <= ram_rdata;
   end
 
@@ -133,7 +160,6 @@ module output_fifo (
   // word goes to the lowest entry that is free after the shift.
   assign pop        = buffer_valid[0] & rd_ready;
   assign kept_valid = pop ? buffer_valid >> 1 : buffer_valid;
-  assign kept_word  = pop ? buffer_word >> 16 : buffer_word;
   assign load_slot  = read_data_valid ? (kept_valid + 1'b1) & ~kept_valid : '0;
 
   always_ff @(posedge clk_half or negedge half_rst_n) begin
@@ -144,9 +170,30 @@ module output_fifo (
     end
   end
 
-  always_ff @(posedge clk_data) begin
-    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
-      buffer_word[entry] <= load_slot[entry] ? read_data : kept_word[entry];
+  // An entry is clocked only when it takes a new word or the valid word
+  // above it, so a pop leaves the free entries unclocked.
+  for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_entry
+    logic        load;
+    logic [15:0] next_word;
+    logic        clk_bank_entry;
+
+    if (entry == BUFFER_DEPTH - 1) begin : g_top
+      assign load      = load_slot[entry];
+      assign next_word = read_data;
+    end else begin : g_lower
+      assign load      = load_slot[entry] | (pop & buffer_valid[entry+1]);
+      assign next_word = load_slot[entry] ? read_data : buffer_word[entry+1];
+    end
+
+    clock_gate u_bank_gate (
+      .clk         (clk_data),
+      .enable      (load),
+      .test_enable (shift_mode),
+      .gated_clk   (clk_bank_entry)
+    );
+
+    always_ff @(posedge clk_bank_entry) begin
+      buffer_word[entry] <= next_word;
     end
   end
 

@@ -18,6 +18,8 @@ module output_port (
   logic       low_valid;
   logic       advance;
   logic       word_taken;
+  logic       low_load;
+  logic       clk_bank_low_byte;
 
   // The byte register is free when empty or sent at this edge
   assign advance    = ~out_valid | out_ready;
@@ -41,10 +43,20 @@ module output_port (
     end
   end
 
-  always_ff @(posedge clk_half) begin
-    if (word_taken) begin
-      low_byte <= rd_word[7:0];
-    end
+  // The low byte loads whenever it is free and a word waits, taken or not,
+  // so its gate enable stays off the out_ready input path. A word that is
+  // not taken stays at the FIFO head and is loaded again.
+  assign low_load = rd_valid & ~low_valid;
+
+  clock_gate u_bank_gate_low_byte (
+    .clk         (clk_half),
+    .enable      (low_load),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_low_byte)
+  );
+
+  always_ff @(posedge clk_bank_low_byte) begin
+    low_byte <= rd_word[7:0];
   end
 
 endmodule

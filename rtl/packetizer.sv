@@ -58,10 +58,22 @@ module packetizer (
   assign byte_ready = queue_count != 5'd16;
   assign byte_push  = byte_valid & byte_ready;
 
-  always_ff @(posedge clk) begin
-    if (byte_push) begin
-      queue[queue_write] <= byte_data;
+  for (genvar slot = 0; slot < 16; slot++) begin : g_queue
+    logic       clk_bank_entry;
+    logic [7:0] entry;
+
+    clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (byte_push & (queue_write == 4'(slot))),
+      .test_enable (shift_mode),
+      .gated_clk   (clk_bank_entry)
+    );
+
+    always_ff @(posedge clk_bank_entry) begin
+      entry <= byte_data;
     end
+
+    assign queue[slot] = entry;
   end
 
   // --------------------------------------------------------------------------
@@ -164,11 +176,21 @@ module packetizer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (~slot_valid) begin
-      slot_status  <= control_status;
-      slot_payload <= control_payload;
-    end
+  // The slot loads only when a packet enters it. The payload is read only
+  // while slot_valid is high, and ~slot_valid alone would leave the gate open
+  // between packets.
+  logic clk_bank_slot;
+
+  clock_gate u_bank_gate_slot (
+    .clk         (clk),
+    .enable      (~slot_valid & control_valid),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_slot)
+  );
+
+  always_ff @(posedge clk_bank_slot) begin
+    slot_status  <= control_status;
+    slot_payload <= control_payload;
   end
 
   always_comb begin
@@ -265,10 +287,17 @@ module packetizer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_fixed) begin
-      fixed_words <= fixed_source;
-    end
+  logic clk_bank_fixed;
+
+  clock_gate u_bank_gate_fixed (
+    .clk         (clk),
+    .enable      (load_fixed),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_fixed)
+  );
+
+  always_ff @(posedge clk_bank_fixed) begin
+    fixed_words <= fixed_source;
   end
 
   // --------------------------------------------------------------------------
@@ -295,6 +324,8 @@ module packetizer (
   // spare, and the engine stops until the spare is empty.
   logic        fifo_page_end;
   logic        output_free;
+  logic        output_load;
+  logic        spare_load;
   logic [15:0] spare_word;
   logic        spare_page_end;
 
@@ -303,16 +334,12 @@ module packetizer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_valid       <= 1'b0;
-      fifo_word        <= 16'd0;
-      fifo_page_end    <= 1'b0;
       spare_valid      <= 1'b0;
       page_end_written <= 1'b0;
     end else begin
       if (output_free) begin
-        fifo_valid    <= spare_valid | emit;
-        fifo_word     <= spare_valid ? spare_word : word;
-        fifo_page_end <= spare_valid ? spare_page_end : word_page_end;
-        spare_valid   <= 1'b0;
+        fifo_valid  <= spare_valid | emit;
+        spare_valid <= 1'b0;
       end else if (emit) begin
         spare_valid <= 1'b1;
       end
@@ -320,11 +347,42 @@ module packetizer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      spare_word     <= word;
-      spare_page_end <= word_page_end;
+  // The word registers load only with a word, so that their gates stay
+  // closed between packets, when output_free is high. A word is read only
+  // while its valid flag is set.
+  assign output_load = output_free & (spare_valid | emit);
+  assign spare_load  = emit & ~output_free;
+
+  logic clk_bank_output;
+  logic clk_bank_spare;
+
+  clock_gate u_bank_gate_output (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_output)
+  );
+
+  always_ff @(posedge clk_bank_output or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_word     <= 16'd0;
+      fifo_page_end <= 1'b0;
+    end else begin
+      fifo_word     <= spare_valid ? spare_word : word;
+      fifo_page_end <= spare_valid ? spare_page_end : word_page_end;
     end
+  end
+
+  clock_gate u_bank_gate_spare (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_spare)
+  );
+
+  always_ff @(posedge clk_bank_spare) begin
+    spare_word     <= word;
+    spare_page_end <= word_page_end;
   end
 
   assign busy = ~idle | slot_valid | fifo_valid | spare_valid | (queue_count != 5'd0);

@@ -77,9 +77,9 @@ module segmenter #(
   item_t       slot_item       [2];
   logic        slot_strip_end  [2];
   logic        slot_page_last  [2];
-  logic [7:0]  slot_threshold  [2];
-  logic        slot_flat       [2];
-  logic [7:0]  slot_level      [2];
+  logic [1:0][7:0] slot_threshold;
+  logic [1:0]      slot_flat;
+  logic [1:0][7:0] slot_level;
 
   // --------------------------------------------------------------------------
   // Page position on the input side
@@ -102,7 +102,11 @@ module segmenter #(
   logic         take_close;
   logic         place_filler;
   logic         place_end;
+  logic         block_advance;
   logic         strip_continues;
+  logic         clk_bank_width;
+  logic         clk_bank_block;
+  logic         clk_bank_strips;
 
   // --------------------------------------------------------------------------
   // Command registers
@@ -124,9 +128,19 @@ module segmenter #(
   logic         spare_page_last;
 
   logic         spare_valid_next;
+  logic         command_load;
+  logic         spare_load;
+  logic         clk_bank_command;
+  logic         clk_bank_spare;
 
   assign command_free     = ~command_valid | command_ready;
   assign spare_valid_next = ~command_free & (spare_valid | segment_valid);
+
+  // Each register loads only the words that it will hold as valid. A free
+  // command register takes every edge and the spare every edge while it is
+  // empty, so their plain enables would keep both gates open.
+  assign command_load = command_free & (spare_valid | segment_valid);
+  assign spare_load   = spare_valid_next & ~spare_valid;
 
   // segment_ready is its own flop, the inverse of spare_valid, so that the
   // decoder does not load the spare's wide select
@@ -144,19 +158,32 @@ module segmenter #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (command_free) begin
-      command_kind      <= spare_valid ? spare_kind : segment_kind;
-      command_data      <= spare_valid ? spare_data : segment_data;
-      command_threshold <= spare_valid ? spare_threshold : segment_threshold;
-      command_page_last <= spare_valid ? spare_page_last : segment_page_last;
-    end
-    if (~spare_valid) begin
-      spare_kind      <= segment_kind;
-      spare_data      <= segment_data;
-      spare_threshold <= segment_threshold;
-      spare_page_last <= segment_page_last;
-    end
+  clock_gate u_bank_gate_command (
+    .clk         (clk),
+    .enable      (command_load),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_command)
+  );
+
+  clock_gate u_bank_gate_spare (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_spare)
+  );
+
+  always_ff @(posedge clk_bank_command) begin
+    command_kind      <= spare_valid ? spare_kind : segment_kind;
+    command_data      <= spare_valid ? spare_data : segment_data;
+    command_threshold <= spare_valid ? spare_threshold : segment_threshold;
+    command_page_last <= spare_valid ? spare_page_last : segment_page_last;
+  end
+
+  always_ff @(posedge clk_bank_spare) begin
+    spare_kind      <= segment_kind;
+    spare_data      <= segment_data;
+    spare_threshold <= segment_threshold;
+    spare_page_last <= segment_page_last;
   end
 
   // --------------------------------------------------------------------------
@@ -173,7 +200,8 @@ module segmenter #(
   assign place_filler = (input_state == INPUT_FILLER) & slot_empty;
   assign place_end    = (input_state == INPUT_END) & slot_empty;
 
-  assign fill_slot_next = fill_slot ^ ((take_pixel & (fill_count == 6'd63)) | place_filler | place_end);
+  assign block_advance  = (take_pixel & (fill_count == 6'd63)) | place_filler;
+  assign fill_slot_next = fill_slot ^ (block_advance | place_end);
 
   // The first pixel of a later strip tells that the strip before it was not
   // the page's last, so that strip can be handed to the coder.
@@ -181,39 +209,23 @@ module segmenter #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      input_state     <= INPUT_IDLE;
-      width_blocks    <= 10'd0;
-      last_block      <= 10'd0;
-      fill_count      <= 6'd0;
-      block_index     <= 10'd0;
-      strips_received <= 12'd0;
-      short_page      <= 1'b0;
-      fill_slot       <= 1'b0;
+      input_state <= INPUT_IDLE;
+      fill_count  <= 6'd0;
+      short_page  <= 1'b0;
+      fill_slot   <= 1'b0;
     end else begin
       if (take_open) begin
-        input_state     <= INPUT_ACTIVE;
-        width_blocks    <= command_data[9:0];
-        last_block      <= command_data[9:0] - 10'd1;
-        fill_count      <= 6'd0;
-        block_index     <= 10'd0;
-        strips_received <= 12'd0;
-        short_page      <= 1'b0;
+        input_state <= INPUT_ACTIVE;
+        fill_count  <= 6'd0;
+        short_page  <= 1'b0;
       end
 
       fill_slot <= fill_slot_next;
 
       if (take_pixel) begin
         fill_count <= fill_count + 6'd1;
-        if (fill_count == 6'd63) begin
-          if (block_last) begin
-            block_index     <= 10'd0;
-            strips_received <= strips_received + 12'd1;
-          end else begin
-            block_index <= block_index + 10'd1;
-          end
-          if (command_page_last) begin
-            input_state <= INPUT_END;
-          end
+        if ((fill_count == 6'd63) & command_page_last) begin
+          input_state <= INPUT_END;
         end
       end
 
@@ -228,19 +240,61 @@ module segmenter #(
         end
       end
 
-      if (place_filler) begin
-        if (block_last) begin
-          block_index     <= 10'd0;
-          strips_received <= strips_received + 12'd1;
-          input_state     <= INPUT_END;
-        end else begin
-          block_index <= block_index + 10'd1;
-        end
+      if (place_filler & block_last) begin
+        input_state <= INPUT_END;
       end
 
       if (place_end) begin
         input_state <= INPUT_IDLE;
       end
+    end
+  end
+
+  // Page width, block and strip counts
+  clock_gate u_bank_gate_width (
+    .clk         (clk),
+    .enable      (take_open),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_width)
+  );
+
+  clock_gate u_bank_gate_block (
+    .clk         (clk),
+    .enable      (take_open | block_advance),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_block)
+  );
+
+  clock_gate u_bank_gate_strips (
+    .clk         (clk),
+    .enable      (take_open | (block_advance & block_last)),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_strips)
+  );
+
+  always_ff @(posedge clk_bank_width or negedge rst_n) begin
+    if (!rst_n) begin
+      width_blocks <= 10'd0;
+      last_block   <= 10'd0;
+    end else begin
+      width_blocks <= command_data[9:0];
+      last_block   <= command_data[9:0] - 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk_bank_block or negedge rst_n) begin
+    if (!rst_n) begin
+      block_index <= 10'd0;
+    end else begin
+      block_index <= (take_open | block_last) ? 10'd0 : block_index + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk_bank_strips or negedge rst_n) begin
+    if (!rst_n) begin
+      strips_received <= 12'd0;
+    end else begin
+      strips_received <= take_open ? 12'd0 : strips_received + 12'd1;
     end
   end
 
@@ -252,6 +306,7 @@ module segmenter #(
   logic [23:0] write_pixel;
   logic        write_first;
   logic        write_last;
+  logic        clk_bank_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,13 +316,18 @@ module segmenter #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_pixel) begin
-      write_slot  <= fill_slot;
-      write_pixel <= command_data;
-      write_first <= fill_count == 6'd0;
-      write_last  <= fill_count == 6'd63;
-    end
+  clock_gate u_bank_gate_write (
+    .clk         (clk),
+    .enable      (take_pixel),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_write)
+  );
+
+  always_ff @(posedge clk_bank_write) begin
+    write_slot  <= fill_slot;
+    write_pixel <= command_data;
+    write_first <= fill_count == 6'd0;
+    write_last  <= fill_count == 6'd63;
   end
 
   // --------------------------------------------------------------------------
@@ -299,6 +359,8 @@ module segmenter #(
   logic        range_c_slot;
   logic [7:0]  range_minimum;
   logic [7:0]  range_maximum;
+  logic        clk_bank_minimum;
+  logic        clk_bank_maximum;
 
   logic        range_d_done;
   logic        range_d_slot;
@@ -333,17 +395,34 @@ module segmenter #(
 
     if (range_b_valid) begin
       range_c_slot <= range_b_slot;
-      if (range_b_first || range_b_luma[15:8] < range_minimum) begin
-        range_minimum <= range_b_luma[15:8];
-      end
-      if (range_b_first || range_b_luma[15:8] > range_maximum) begin
-        range_maximum <= range_b_luma[15:8];
-      end
     end
 
     range_d_slot   <= range_c_slot;
     range_d_spread <= range_maximum - range_minimum;
     range_d_middle <= {1'b0, range_minimum} + {1'b0, range_maximum} + 9'd1;
+  end
+
+  // Each limit is clocked only when the new luma replaces it
+  clock_gate u_bank_gate_minimum (
+    .clk         (clk),
+    .enable      (range_b_valid & (range_b_first | (range_b_luma[15:8] < range_minimum))),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_minimum)
+  );
+
+  clock_gate u_bank_gate_maximum (
+    .clk         (clk),
+    .enable      (range_b_valid & (range_b_first | (range_b_luma[15:8] > range_maximum))),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_maximum)
+  );
+
+  always_ff @(posedge clk_bank_minimum) begin
+    range_minimum <= range_b_luma[15:8];
+  end
+
+  always_ff @(posedge clk_bank_maximum) begin
+    range_maximum <= range_b_luma[15:8];
   end
 
   // --------------------------------------------------------------------------
@@ -369,6 +448,8 @@ module segmenter #(
   logic                  start_block;
   logic                  start_end;
   logic                  color_taken;
+  logic                  clk_bank_dispatch;
+  logic                  clk_bank_tail;
 
   // Block record from dispatch to the end of the classifier
   logic [9:0]            dispatch_address;
@@ -405,12 +486,9 @@ module segmenter #(
       start_block          <= 1'b0;
       drain_slot           <= 1'b0;
       dispatch_active      <= 1'b0;
-      dispatch_slot        <= 1'b0;
       dispatch_group       <= '0;
       dispatch_last_group  <= 1'b0;
-      next_block           <= 10'd0;
       next_block_following <= 10'd1;
-      next_block_first     <= 1'b1;
       next_half            <= 1'b0;
       in_flight            <= 2'd0;
     end else begin
@@ -418,16 +496,10 @@ module segmenter #(
 
       if (start_block) begin
         dispatch_active     <= 1'b1;
-        dispatch_slot       <= drain_slot;
         dispatch_group      <= '0;
         dispatch_last_group <= 1'b0;
         if (slot_strip_end[drain_slot]) begin
-          next_block       <= 10'd0;
-          next_block_first <= 1'b1;
-          next_half        <= ~next_half;
-        end else begin
-          next_block       <= next_block_following;
-          next_block_first <= 1'b0;
+          next_half <= ~next_half;
         end
       end else if (dispatch_last_group) begin
         dispatch_active     <= 1'b0;
@@ -447,30 +519,59 @@ module segmenter #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_block) begin
-      dispatch_filler    <= slot_item[drain_slot] == ITEM_FILLER;
-      dispatch_flat      <= slot_flat[drain_slot];
-      dispatch_level     <= slot_level[drain_slot];
-      dispatch_address   <= next_block;
-      dispatch_half      <= next_half;
-      dispatch_strip_end <= slot_strip_end[drain_slot];
-      dispatch_page_last <= slot_page_last[drain_slot];
+  // Block record and next block address
+  clock_gate u_bank_gate_dispatch (
+    .clk         (clk),
+    .enable      (start_block),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_dispatch)
+  );
+
+  clock_gate u_bank_gate_tail (
+    .clk         (clk),
+    .enable      (dispatch_last_group),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_tail)
+  );
+
+  always_ff @(posedge clk_bank_dispatch or negedge rst_n) begin
+    if (!rst_n) begin
+      dispatch_slot    <= 1'b0;
+      next_block       <= 10'd0;
+      next_block_first <= 1'b1;
+    end else begin
+      dispatch_slot    <= drain_slot;
+      next_block       <= slot_strip_end[drain_slot] ? 10'd0 : next_block_following;
+      next_block_first <= slot_strip_end[drain_slot];
     end
-    if (dispatch_last_group) begin
-      tail_address   <= dispatch_address;
-      tail_half      <= dispatch_half;
-      tail_strip_end <= dispatch_strip_end;
-      tail_page_last <= dispatch_page_last;
-      tail_filler    <= dispatch_filler;
-      tail_flat      <= dispatch_flat | dispatch_filler;
-    end
+  end
+
+  always_ff @(posedge clk_bank_dispatch) begin
+    dispatch_filler    <= slot_item[drain_slot] == ITEM_FILLER;
+    dispatch_flat      <= slot_flat[drain_slot];
+    dispatch_level     <= slot_level[drain_slot];
+    dispatch_address   <= next_block;
+    dispatch_half      <= next_half;
+    dispatch_strip_end <= slot_strip_end[drain_slot];
+    dispatch_page_last <= slot_page_last[drain_slot];
+  end
+
+  always_ff @(posedge clk_bank_tail) begin
+    tail_address   <= dispatch_address;
+    tail_half      <= dispatch_half;
+    tail_strip_end <= dispatch_strip_end;
+    tail_page_last <= dispatch_page_last;
+    tail_filler    <= dispatch_filler;
+    tail_flat      <= dispatch_flat | dispatch_filler;
   end
 
   // --------------------------------------------------------------------------
   // Slot bookkeeping
   // --------------------------------------------------------------------------
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic clk_bank_threshold;
+    logic clk_bank_level;
+
     always_comb begin
       slot_state_next[slot] = slot_state[slot];
       if (take_pixel && fill_slot == slot[0]) begin
@@ -514,14 +615,28 @@ module segmenter #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (take_pixel && fill_slot == slot[0] && fill_count == 6'd0) begin
-        slot_threshold[slot] <= command_threshold;
-      end
-      if (range_d_done && range_d_slot == slot[0]) begin
-        slot_flat[slot]  <= range_d_spread < slot_threshold[slot];
-        slot_level[slot] <= range_d_middle[8:1];
-      end
+    // Threshold at the first pixel, flat flag and level at the range
+    clock_gate u_bank_gate_threshold (
+      .clk         (clk),
+      .enable      (take_pixel & (fill_slot == slot[0]) & (fill_count == 6'd0)),
+      .test_enable (shift_mode),
+      .gated_clk   (clk_bank_threshold)
+    );
+
+    clock_gate u_bank_gate_level (
+      .clk         (clk),
+      .enable      (range_d_done & (range_d_slot == slot[0])),
+      .test_enable (shift_mode),
+      .gated_clk   (clk_bank_level)
+    );
+
+    always_ff @(posedge clk_bank_threshold) begin
+      slot_threshold[slot] <= command_threshold;
+    end
+
+    always_ff @(posedge clk_bank_level) begin
+      slot_flat[slot]  <= range_d_spread < slot_threshold[slot];
+      slot_level[slot] <= range_d_middle[8:1];
     end
   end
 
@@ -577,10 +692,11 @@ module segmenter #(
     segmenter_buffer_row #(
       .LANES (LANES)
     ) u_row (
-      .clk_lane  (clk_lane),
-      .shift     (buffer_shift),
-      .shift_in  (chain_link[row + 1]),
-      .shift_out (chain_link[row])
+      .clk_lane   (clk_lane),
+      .shift_mode (shift_mode),
+      .shift      (buffer_shift),
+      .shift_in   (chain_link[row + 1]),
+      .shift_out  (chain_link[row])
     );
   end
 
@@ -601,6 +717,7 @@ module segmenter #(
   ) u_classifier (
     .clk              (clk_classifier),
     .rst_n            (rst_n),
+    .shift_mode       (shift_mode),
     .group_valid      (dispatch_active),
     .group_first      (dispatch_group == '0),
     .group_last       (dispatch_last_group),
@@ -675,6 +792,7 @@ module segmenter #(
   segmenter_colors u_colors (
     .clk              (clk_colors),
     .rst_n            (rst_n),
+    .shift_mode       (shift_mode),
     .sums_done        (sums_done),
     .foreground_sum   (foreground_sum),
     .background_sum   (background_sum),

@@ -6,6 +6,7 @@ module segmenter_buffer_row #(
   parameter int LANES = 2
 ) (
   input  logic [LANES-1:0]      clk_lane,
+  input  logic                  shift_mode,
 
   // Shift enable of each chain of each slot
   input  logic [2*LANES-1:0]    shift,
@@ -24,15 +25,22 @@ module segmenter_buffer_row #(
 
   for (genvar chain = 0; chain < 2 * LANES; chain++) begin : g_chain
     logic [23:0] pixel [DEPTH];
+    logic        clk_bank_chain;
+
+    // Chain clock gate
+    clock_gate u_bank_gate (
+      .clk         (clk_lane[chain % LANES]),
+      .enable      (shift[chain]),
+      .test_enable (shift_mode),
+      .gated_clk   (clk_bank_chain)
+    );
 
     for (genvar position = 0; position < DEPTH; position++) begin : g_position
-      always_ff @(posedge clk_lane[chain % LANES]) begin
-        if (shift[chain]) begin
-          if (position == DEPTH - 1) begin
-            pixel[position] <= shift_in[chain*24 +: 24];
-          end else begin
-            pixel[position] <= pixel[position + 1];
-          end
+      always_ff @(posedge clk_bank_chain) begin
+        if (position == DEPTH - 1) begin
+          pixel[position] <= shift_in[chain*24 +: 24];
+        end else begin
+          pixel[position] <= pixel[position + 1];
         end
       end
     end

@@ -7,6 +7,7 @@ module segmenter_classifier #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                shift_mode,
 
   // One group of LANES pixels per cycle
   input  logic                group_valid,
@@ -207,10 +208,17 @@ module segmenter_classifier #(
   end
 
   // Lanes shift in from the top, so bit 8r+c ends up as pixel (r, c)
-  always_ff @(posedge clk) begin
-    if (s3_valid) begin
-      mask_word <= {s3_mask, mask_word[63:LANES]};
-    end
+  logic clk_bank_mask;
+
+  clock_gate u_bank_gate_mask (
+    .clk         (clk),
+    .enable      (s3_valid),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_mask)
+  );
+
+  always_ff @(posedge clk_bank_mask) begin
+    mask_word <= {s3_mask, mask_word[63:LANES]};
   end
 
   assign mask_done = s4_valid & s4_last;
@@ -220,23 +228,27 @@ module segmenter_classifier #(
   // --------------------------------------------------------------------------
   logic [13:0] foreground_total [3];
   logic [13:0] all_total [3];
+  logic        clk_bank_sums;
+
+  clock_gate u_bank_gate_sums (
+    .clk         (clk),
+    .enable      (s4_valid),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_sums)
+  );
 
   for (genvar channel = 0; channel < 3; channel++) begin : g_accumulate
-    always_ff @(posedge clk) begin
-      if (s4_valid) begin
-        foreground_total[channel] <= s4_first ? {4'd0, s4_foreground[channel]} : foreground_total[channel] + {4'd0, s4_foreground[channel]};
-        all_total[channel]        <= s4_first ? {4'd0, s4_all[channel]} : all_total[channel] + {4'd0, s4_all[channel]};
-      end
+    always_ff @(posedge clk_bank_sums) begin
+      foreground_total[channel] <= s4_first ? {4'd0, s4_foreground[channel]} : foreground_total[channel] + {4'd0, s4_foreground[channel]};
+      all_total[channel]        <= s4_first ? {4'd0, s4_all[channel]} : all_total[channel] + {4'd0, s4_all[channel]};
     end
 
     assign foreground_sum[28 - 14*channel +: 14] = foreground_total[channel];
     assign background_sum[28 - 14*channel +: 14] = all_total[channel] - foreground_total[channel];
   end
 
-  always_ff @(posedge clk) begin
-    if (s4_valid) begin
-      foreground_count <= s4_first ? {4'd0, s4_count} : foreground_count + {4'd0, s4_count};
-    end
+  always_ff @(posedge clk_bank_sums) begin
+    foreground_count <= s4_first ? {4'd0, s4_count} : foreground_count + {4'd0, s4_count};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -5,6 +5,7 @@
 module segmenter_colors (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        shift_mode,
 
   // Class sums of one block
   input  logic        sums_done,
@@ -58,26 +59,33 @@ module segmenter_colors (
   logic [1:0] flags_q;
   logic [7:0] quotient [6];
   logic       step;
+  logic       clk_bank_divisor;
 
   assign step = divide_active & ~divide_done;
 
-  always_ff @(posedge clk) begin
-    if (sums_done) begin
-      divisor_q[0]     <= divisor[0];
-      divisor_q[1]     <= divisor[1];
-      empty_foreground <= foreground_count == 7'd0;
-      flags_q          <= {block_filler, block_flat};
-    end
+  clock_gate u_bank_gate_divisor (
+    .clk         (clk),
+    .enable      (sums_done),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_divisor)
+  );
+
+  always_ff @(posedge clk_bank_divisor) begin
+    divisor_q[0]     <= divisor[0];
+    divisor_q[1]     <= divisor[1];
+    empty_foreground <= foreground_count == 7'd0;
+    flags_q          <= {block_filler, block_flat};
   end
 
   for (genvar index = 0; index < 6; index++) begin : g_divider
     segmenter_divider u_divider (
-      .clk       (clk),
-      .load      (sums_done),
-      .step      (step),
-      .numerator (numerator[index]),
-      .divisor   (divisor_q[index / 3]),
-      .quotient  (quotient[index])
+      .clk        (clk),
+      .shift_mode (shift_mode),
+      .load       (sums_done),
+      .step       (step),
+      .numerator  (numerator[index]),
+      .divisor    (divisor_q[index / 3]),
+      .quotient   (quotient[index])
     );
   end
 
@@ -128,16 +136,32 @@ module segmenter_colors (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (transfer) begin
-      color_flags      <= flags_q;
-      color_foreground <= foreground_color;
-      color_background <= background_color;
-    end
-    if (end_load) begin
-      color_strips <= end_strips;
-      color_short  <= end_short;
-    end
+  logic clk_bank_color;
+  logic clk_bank_end;
+
+  clock_gate u_bank_gate_color (
+    .clk         (clk),
+    .enable      (transfer),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_color)
+  );
+
+  clock_gate u_bank_gate_end (
+    .clk         (clk),
+    .enable      (end_load),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_end)
+  );
+
+  always_ff @(posedge clk_bank_color) begin
+    color_flags      <= flags_q;
+    color_foreground <= foreground_color;
+    color_background <= background_color;
+  end
+
+  always_ff @(posedge clk_bank_end) begin
+    color_strips <= end_strips;
+    color_short  <= end_short;
   end
 
 endmodule

@@ -4,6 +4,7 @@
 
 module segmenter_divider (
   input  logic        clk,
+  input  logic        shift_mode,
   input  logic        load,
   input  logic        step,
   input  logic [13:0] numerator,
@@ -36,15 +37,21 @@ module segmenter_divider (
   assign bit_low        = ~trial_low[7];
   assign remainder_low  = bit_low ? trial_low[5:0] : partial_low[5:0];
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      remainder <= numerator[13:8];
-      pending   <= numerator[7:0];
-    end else if (step) begin
-      remainder <= remainder_low;
-      pending   <= {pending[5:0], 2'd0};
-      quotient  <= {quotient[5:0], bit_high, bit_low};
-    end
+  // The quotient also shifts on the load edge, so that one gate serves the
+  // whole divider. The four steps replace all eight bits before it is read.
+  logic clk_bank_divider;
+
+  clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (load | step),
+    .test_enable (shift_mode),
+    .gated_clk   (clk_bank_divider)
+  );
+
+  always_ff @(posedge clk_bank_divider) begin
+    remainder <= load ? numerator[13:8] : remainder_low;
+    pending   <= load ? numerator[7:0] : {pending[5:0], 2'd0};
+    quotient  <= {quotient[5:0], bit_high, bit_low};
   end
 
 endmodule
