@@ -303,6 +303,52 @@ register copy of the mask buffer's read select beside each group of its loads.
 It was not made, because the ECO stage of run 008 closed those paths on the
 frozen RTL (sign-off func setup +0.206 ns at the slow corner).
 
+4.4 Register-bank clock gating
+------------------------------
+
+From release 2.0 the banks inside the units have leaf clock gates of their own
+below the root gates. A bank gets a leaf gate when all of these hold:
+
+- it holds at least 8 flip-flops that share one load enable,
+- its enable is 1 in less than about half of the core clock cycles of the
+  halftone workload,
+- its enable path, in the synthesized netlist at the slow corner with OCV and
+  uncertainty, has slack of at least the gate's insertion delay to its flops
+  plus the gate's clock-gating setup, because the gate is clocked earlier than
+  its flops.
+
+A gated bank loads on every edge of its gate and has no recirculating
+multiplexer, so a gate stuck open or closed changes the data. The banks at the
+end of the coder loop (byte buffer, coded-byte output and state write-back)
+fail the slack test and keep their multiplexers. Each leaf gate takes the clock
+that its bank had before, so it stays under its unit's root gate and in its
+bank's shift group, and its ``SCE`` is ``shift_mode``. The gates in front of
+the SRAM clock pins are the exception: their ``GATE`` and ``SCE`` are 0 while
+``scan_en`` is 1.
+
+The table lists the leaf gates by unit in the synthesized netlist of commit
+9711e6d (run 012). The list of every bank with its flops, enable duty and
+enable slack is not yet generated; that is an open item of release 2.0.
+
+.. table:: Leaf clock gates by unit (synthesis, run 012)
+
+   ===================== ===== ==========
+   Unit                  Gates Flip-flops
+   ===================== ===== ==========
+   segmenter                89      3,678
+   context former            9        290
+   configuration decoder    13        274
+   packetizer               20        252
+   input FIFO                6        143
+   mask buffer               7        120
+   output FIFO               5         73
+   output port               1          8
+   total                   150      4,838
+   ===================== ===== ==========
+
+The 4,838 gated flip-flops are 72% of the 6,697 in the netlist. The coder has
+no leaf gate.
+
 8. Power
 ========
 

@@ -220,3 +220,12 @@ stage did not produce the figure.
      - --
      - 0
      - --
+   * - 012
+     - 150 leaf clock gates, banks without recirculating multiplexers (9711e6d)
+     - placement
+     - +0.250
+     - 0.000
+     - --
+     - --
+     - --
+     - 632,663

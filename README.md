@@ -17,8 +17,8 @@ the single level `cottonwood`.
 The chip is **signed off**. Release 1.2 is commit fe780a6: its layout is
 release 1.1's with 59 antenna diodes added by an ECO on the released database
 (`eco/antenna/`, run 010), and at that commit the sign-off command's release
-run on the ECO's configuration (`signoff run signoff/cottonwood-antenna.toml
---release`) ended SIGNOFF PASS, with DRC and LVS on the same GDS, its frozen
+run on the ECO's configuration at that commit (`signoff run
+signoff/cottonwood-antenna.toml --release`) ended SIGNOFF PASS, with DRC and LVS on the same GDS, its frozen
 check holding ports, logic, clock tree, placement, pins and outline against
 release 1.1, and `signoff/pending` empty. The stricter antenna deck finds no
 gate over its limit on the ECO's GDS, where release 1.1 had seven inputs at
@@ -26,7 +26,18 @@ gate over its limit on the ECO's GDS, where release 1.1 had seven inputs at
 layout. Release 1.1 (e55b8d5, run 009) and 1.0 (22c331e, run 008) have the
 layout before the ECO, which one flow run builds from synthesis through the
 repair stage on extracted parasitics to a sealed and filled GDS; the frozen
-flow still rebuilds it, and the ECO starts from it.
+flow still rebuilds it, and the ECO starts from it. To rebuild release 1.2,
+check out fe780a6 and run `make signoff` there (run 011 did so from a clean
+clone with equal stage inputs).
+
+Release 2.0, in progress on main, keeps the function, pinout, memories,
+outline and modes and cuts clock power with 150 leaf clock gates inside the
+units (plan, section 4.4; run 012). It has been judged at placement only:
+standard-cell power on the workload falls by 30% there against release 1.2's
+placement by the same measure, and setup is +0.250 ns. Its layout has not been
+routed or signed off, so every figure in the table below is release 1.2's.
+From this release `make signoff` signs off one layout, the antenna ECO's,
+with `signoff/cottonwood.toml` on both workloads.
 
 ## Targets and results
 
@@ -99,6 +110,13 @@ Closed:
 
 Open:
 
+- Release 2.0 has not passed the clock tree, routing, the antenna ECO or
+  sign-off; its power goal of 59.2 mW (a goal in
+  `signoff/cottonwood.common.toml`) is not yet judged. The generated list of
+  every register bank with its enable duty and enable slack does not exist
+  yet, and the bench's runs take 61 to 90 s on the gated RTL against the
+  40 s that the sign-off command asks for (run 012).
+
 `signoff/pending` is empty. Outside the sign-off items:
 
 - Eight SRAM inputs have no room for an antenna diode within 40 um (seven
@@ -136,7 +154,7 @@ to `make test-strict-antenna RELEASED_GDS=...`).
 | `make antenna-eco antenna-layout` | the antenna diode ECO on the released database (`eco/antenna/`), its GDS, and its SPEF and timing at every mode and corner in `build/antenna` |
 | `make strict-antenna` | the stricter antenna deck on the ECO's GDS (about half an hour) |
 | `make ci` | everything CI runs |
-| `make signoff` | every stage to GDS, the sign-off command on the released layout, the antenna ECO with its own sign-off on both workloads, and the own checks on the ECO's layout, each run even when another fails (hours); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage to GDS, the antenna ECO, the sign-off command on its layout on both workloads, and the own checks on that layout, each run even when another fails (hours); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off views of the ECO's layout in `build/handoff` (integration notes, section 8) |
 | `make pinout scan-doc` | the pinout and scan chain documents, generated from the final database |
 
