@@ -300,7 +300,20 @@ def check(arguments):
             used += master["size"][0] * master["size"][1]
     utilization = 100.0 * used / core_area
     target = 100.0 * float(settings["core_utilization"])
-    if abs(utilization - target) > arguments.tolerance:
+    # A frozen outline keeps its core whatever the netlist's area, so the
+    # core is held to it and the utilization only reported
+    if "frozen_outline" in settings:
+        frozen = [float(value) for value in tcl_list(settings["frozen_outline"])]
+        width, height = core[2] - core[0], core[3] - core[1]
+        if len(frozen) != 3:
+            raise Unreadable(f"{arguments.settings}: frozen_outline needs core width, core height and die side")
+        if abs(width - frozen[0]) > 0.01 or abs(height - frozen[1]) > 0.01:
+            fail(f"core at the floorplan is {width:.2f} x {height:.2f} um, frozen outline "
+                 f"{frozen[0]:.2f} x {frozen[1]:.2f} um")
+        else:
+            notes.append(f"core {width:.2f} x {height:.2f} um as frozen, utilization at the "
+                         f"floorplan {utilization:.2f}%")
+    elif abs(utilization - target) > arguments.tolerance:
         fail(f"utilization at the floorplan is {utilization:.2f}%, target {target:.2f}% "
              f"within {arguments.tolerance} points")
     else:

@@ -39,6 +39,11 @@ done
 expect placed_design 0 "PASS" \
     $check --placed "$flow/place.def" --settings flow/settings.tcl
 
+# A core other than the frozen outline
+sed 's/^set frozen_outline .*/set frozen_outline     {1700.00 1534.68 2487.0}/' flow/settings.tcl > "$work/settings_outline.tcl"
+expect outline 1 "frozen outline" \
+    $check --placed "$flow/place.def" --settings "$work/settings_outline.tcl"
+
 # A signal layer above Metal5 in the settings
 sed 's/^set signal_layer_max .*/set signal_layer_max TopMetal1/' flow/settings.tcl > "$work/settings_top_layer.tcl"
 expect top_layer 1 "leave Metal1 to Metal5" \
