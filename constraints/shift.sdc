@@ -37,10 +37,11 @@ if {[llength $scan_data_pins]} {
 # unit and of others, so a path from an earlier group to a later group's gate
 # misses hold by up to three stagger steps, as the scan flops' D pins do. The
 # gates are held open by SCE in shift, which scripts/check_shift_enable.tcl
-# proves on the netlist, so hold is cut to their GATE pins. Setup stays timed.
+# proves on the netlist, so hold is cut from registers to their GATE pins.
+# Paths from input ports keep their hold check. Setup stays timed.
 set leaf_gate_pins [get_pins -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp*" *u_bank_gate*] -filter "lib_pin_name == GATE"]
 if {[llength $leaf_gate_pins]} {
-    set_false_path -hold -to $leaf_gate_pins
+    set_false_path -hold -from [all_registers -clock_pins] -to $leaf_gate_pins
 }
 
 # ----------------------------------------------------------------------------
