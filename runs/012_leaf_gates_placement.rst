@@ -91,11 +91,36 @@ bench, coverage and mutants checks passed (one control survivor,
 ``dropped_wrap`` stuck at 0), and the four-state reset check passed on the
 RTL.
 
-4. Not checked
+4. First clock tree
+===================
+
+The clock tree stage ran once on this placement, with the flow of commit
+2446da6 (788 s at 4 threads). Its own report, before routing, is not yet
+good enough to route:
+
+.. code-block:: text
+
+   mode and corner             setup WNS  setup TNS   hold WNS   hold TNS
+   func_slow                      -0.467     -0.842     -0.718     -0.868
+   func_fast                       2.968      0.000     -0.439     -0.641
+   shift_slow                      4.882      0.000      0.263      0.000
+   capture_slow                    1.966      0.000      0.101      0.000
+   clock tree buffers                             1635
+   hold delay cells                               1535
+   hold endpoints left unmended                     64
+   cell area                                    707043 um2
+
+The worst paths were not read yet. The configuration decoder's and input
+FIFO's gates of banks with an asynchronous reset open while the reset is low
+(``~rst_n | enable``), so that a reset from time zero reaches those banks in
+simulation; that puts the reset net on their GATE pins, which is one
+candidate for the func misses.
+
+5. Not checked
 ==============
 
-- The clock tree, routing, the ECO stages, GDS and the sign-off run were not
-  reached in this run, so the power target, the clock tree limits, the
+- Routing, the ECO stages, GDS and the sign-off run were not reached in this
+  run, so the power target, the clock tree limits, the
   stagger step, the shift-edge spread and hold are not judged yet.
 - The generated list of every bank with its enable duty and enable slack does
   not exist yet; the rule's slack test was judged from the RTL for each bank.
