@@ -327,8 +327,9 @@ the SRAM clock pins are the exception: their ``GATE`` and ``SCE`` are 0 while
 ``scan_en`` is 1.
 
 The table lists the leaf gates by unit in the synthesized netlist of commit
-9711e6d (run 012). The list of every bank with its flops, enable duty and
-enable slack is not yet generated; that is an open item of release 2.0.
+9711e6d (run 012). ``scripts/register_banks`` generates the list of every
+bank with its flops, enable duty and enable slack; it has been run on release
+1.2 only (run 012, section 5).
 
 .. table:: Leaf clock gates by unit (synthesis, run 012)
 

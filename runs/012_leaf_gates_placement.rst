@@ -116,14 +116,45 @@ FIFO's gates of banks with an asynchronous reset open while the reset is low
 simulation; that puts the reset net on their GATE pins, which is one
 candidate for the func misses.
 
-5. Not checked
+5. Release 1.2's banks and power
+================================
+
+``scripts/register_banks`` lists every bank of release 1.2's RTL on the
+workload, with its enable duty from a simulation of the RTL-level netlist and
+its enable's clock-gating setup slack in the synthesized netlist at the slow
+corner (ideal clocks). It ran in 211 s: 119 banks, 91 of which meet the rule
+(1,728 flops). Its verdicts differ from the plan's in two places, and
+neither was followed up in this run:
+
+.. code-block:: text
+
+   unit         bank                                      flops clock     load enable                  duty   slack  verdict
+   u_segmenter  g_row[0].u_row.g_chain[0].pixel[0][23:0]    384 g_gate[0] u_segmenter.buffer_shift[0]  0.104 -5.163  keep: slack
+   u_segmenter  u_classifier.mask_word[63:0]                 64 g_gate[1] u_segmenter.u_classifier.s3  0.104  5.261  gate
+   u_segmenter  u_colors.color_background[23:0] ...          50 g_gate[0] u_segmenter.u_colors.transfer 0.007  3.686  gate
+
+- The eight block-buffer enables each drive 384 flops unbuffered in the
+  synthesized netlist, so their slack reads about -5.1 ns there; the RTL
+  gates them, since each enable is a register whose load the flow buffers.
+- The coder loop's banks show 5.3 to 7.0 ns of enable slack in release
+  1.2's synthesized netlist, against the plan's finding that they fail; they
+  stay ungated in the RTL as the plan asks.
+
+``scripts/power_split`` on release 1.2's antenna layout with its typical
+SPEF gives 74.518 mW: sequential 30.795, clock network 28.331, combinational
+2.621, macros 3.112 and pads 9.659 mW; the segmenter draws 39.15 of the
+61.75 mW of standard cells. The standard cells equal the idle check's full
+load; the total is 0.47 mW above the sign-off figure, whose extraction and
+simulation are its own. The report was not yet run on run 012's netlist.
+
+6. Not checked
 ==============
 
 - Routing, the ECO stages, GDS and the sign-off run were not reached in this
   run, so the power target, the clock tree limits, the
   stagger step, the shift-edge spread and hold are not judged yet.
-- The generated list of every bank with its enable duty and enable slack does
-  not exist yet; the rule's slack test was judged from the RTL for each bank.
+- The bank list was generated for release 1.2 only; for run 012's banks the
+  rule's slack test was judged from the RTL.
   The gates' clock-gating setup at placement was not reported apart from the
   worst setup slack.
 - The bench's runs take 61 to 90 s together on the gated RTL, against 26 s

@@ -113,9 +113,8 @@ Open:
 - Release 2.0 has not passed routing, the antenna ECO or sign-off, and its
   first clock tree left setup at -0.467 ns and hold at -0.718 ns in func at
   the slow corner (run 012); its power goal of 59.2 mW (a goal in
-  `signoff/cottonwood.common.toml`) is not yet judged. The generated list of
-  every register bank with its enable duty and enable slack does not exist
-  yet, and the bench's runs take 61 to 90 s on the gated RTL against the
+  `signoff/cottonwood.common.toml`) is not yet judged. The register-bank list
+  (`scripts/register_banks`) has been generated for release 1.2 only, and the bench's runs take 61 to 90 s on the gated RTL against the
   40 s that the sign-off command asks for (run 012).
 
 `signoff/pending` is empty. Outside the sign-off items:
