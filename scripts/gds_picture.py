@@ -16,12 +16,15 @@ parser.add_argument("--width", type=int, default=1200)
 parser.add_argument("--window", help="x0,y0,x1,y1 in um; the whole chip if left out")
 args = parser.parse_args()
 
+if not os.environ.get("PDK_ROOT"):
+    sys.exit("gds_picture: PDK_ROOT is not set, so the kit's layer colors cannot be found")
+
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.load_layout(args.gds, True)
-colors = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp")
+colors = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp")
 if os.path.exists(colors):
     view.load_layer_props(colors)
 view.max_hier()

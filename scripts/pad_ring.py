@@ -7,8 +7,6 @@ import re
 
 import klayout.db as db
 
-IO_LEF = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef")
-
 SIDES = ("west", "north", "east", "south")
 
 # The kit's supply pad cells and the net that each one brings in
@@ -97,9 +95,15 @@ def cell_sizes(lef):
     return sizes
 
 
-def read_pads(def_file, io_lef=IO_LEF):
+def kit_io_lef():
+    if not os.environ.get("PDK_ROOT"):
+        raise LayoutError("PDK_ROOT is not set, so the kit's pad LEF cannot be found")
+    return os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef")
+
+
+def read_pads(def_file, io_lef=None):
     """Die side and every pad cell with its box, side, place and pin."""
-    sizes = cell_sizes(io_lef)
+    sizes = cell_sizes(io_lef or kit_io_lef())
     units = die = design = None
     pads, pins, pad_nets = [], {}, {}
     section = None
