@@ -168,9 +168,9 @@ been run on the design; the runs are recorded in ``runs/``.
    * - 24
      - The coder's byte buffer loads about once in eight decisions, but its enable follows the renormalization count at the end of the coder loop that sets the 8.33 ns clock, and a leaf gate clocked earlier than its flops plus its setup would make that loop miss 120 MHz at the slow corner.
      - serious
-     - The gating rule also asks for enable slack in the synthesized netlist, at the slow corner with OCV and uncertainty, of at least the gate's insertion delay plus its setup. The byte buffer, the coded-byte output and the state write-back keep their multiplexers.
+     - The gating rule also asks for enable slack at the slow corner with OCV and uncertainty of at least the gate's insertion delay plus its setup, taken after the clock tree (plan, section 4.4). The measured slack decides, not a fixed list of coder banks.
      - The generated list of banks with each enable's slack; setup at the slow corner at placement and in the sign-off run.
-     - partly; the coder loop's banks are ungated, placement setup +0.250 ns; no sign-off run yet
+     - partly; the list of run 013 gives the coder's ungated banks 4.107 to 7.277 ns after the clock tree, so none fails the slack test, and the case's premise did not hold; no sign-off run yet
    * - 25
      - The SRAM clock gates are clock-gate wrappers too. One shift rule for every gate (SCE from shift_mode, proved 1) either fails at the eight SRAM gates or clocks the macros in shift, whose inputs come from shifting registers of other groups and would write them on every shift edge.
      - serious

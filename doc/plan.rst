@@ -312,24 +312,45 @@ below the root gates. A bank gets a leaf gate when all of these hold:
 - it holds at least 8 flip-flops that share one load enable,
 - its enable is 1 in less than about half of the core clock cycles of the
   halftone workload,
-- its enable path, in the synthesized netlist at the slow corner with OCV and
-  uncertainty, has slack of at least the gate's insertion delay to its flops
-  plus the gate's clock-gating setup, because the gate is clocked earlier than
-  its flops.
+- its enable path at the slow corner, with OCV and uncertainty, has slack of
+  at least the gate's insertion delay to its flops plus the gate's
+  clock-gating setup, because the gate is clocked earlier than its flops.
+
+A bank in the pixel or half-rate domain counts the edges of its own clock for
+the duty. The slack is taken after the clock tree, with propagated clocks. For a
+gated bank it is the clock-gating setup slack at its gate's ``GATE`` pin, which
+already contains the insertion delay and the setup, so it must not be negative.
+A bank without a gate is timed at a probe gate on the clock net of its
+flip-flops, whose check contains the setup, and its slack there must be at least
+the largest insertion delay of a leaf gate in the same tree.
 
 A gated bank loads on every edge of its gate and has no recirculating
-multiplexer, so a gate stuck open or closed changes the data. The banks at the
-end of the coder loop (byte buffer, coded-byte output and state write-back)
-fail the slack test and keep their multiplexers. Each leaf gate takes the clock
-that its bank had before, so it stays under its unit's root gate and in its
-bank's shift group, and its ``SCE`` is ``shift_mode``. The gates in front of
-the SRAM clock pins are the exception: their ``GATE`` and ``SCE`` are 0 while
-``scan_en`` is 1.
+multiplexer, so a gate stuck open or closed changes the data. Each leaf gate
+takes the clock that its bank had before, so it stays under its unit's root
+gate and in its bank's shift group, and its ``SCE`` is ``shift_mode``. The gates
+in front of the SRAM clock pins are the exception: their ``GATE`` and ``SCE``
+are 0 while ``scan_en`` is 1.
+
+A gate in front of a bank with an asynchronous reset (the configuration
+decoder's settings, page counters, segment and control words and dropped-pixel
+count, the input FIFO's read pointer and the output FIFO's write pointer) is
+also open while its domain's reset is low. A reset held low from time zero has
+no falling edge in simulation, so those banks would otherwise take their reset
+values only at a clock edge that never comes. In silicon the reset needs no
+clock. The reset term is a timed data path from the reset synchronizer's last
+stage to the ``GATE`` pins, checked like any enable. It cannot come from a
+register of the unit's own, because such a register still holds the gate open
+on the first edge after the release, and a bank without a recirculating
+multiplexer then loads its next value there (the bench caught the output
+FIFO's write pointer advancing by one).
+
+The placement stage puts each leaf gate at the centroid of its bank before
+timing repair, so that repair sees the enable wire that stays. Where the
+enable has less than 0.6 ns of slack with ideal clocks, about the insertion
+delay of a leaf subtree, the gate goes halfway toward the enable's driver.
 
 The table lists the leaf gates by unit in the synthesized netlist of commit
-9711e6d (run 012). ``scripts/register_banks`` generates the list of every
-bank with its flops, enable duty and enable slack; it has been run on release
-1.2 only (run 012, section 5).
+9711e6d (run 012).
 
 .. table:: Leaf clock gates by unit (synthesis, run 012)
 
@@ -349,6 +370,54 @@ bank with its flops, enable duty and enable slack; it has been run on release
 
 The 4,838 gated flip-flops are 72% of the 6,697 in the netlist. The coder has
 no leaf gate.
+
+The banks at the end of the coder loop were expected to fail the slack test,
+because their enables follow the renormalization count of the state, Qe,
+subtract and renormalize loop that sets the clock. They do not. Release 1.2's
+synthesized netlist gave those enables 5.3 to 7.0 ns of slack (run 012), and
+after the clock tree of the gated design every coder bank with a duty below 50%
+has 4.564 to 7.277 ns, against a largest insertion delay of 1.355 ns (run 013,
+RTL of commit bd88ce3). The table gives every bank of 8 or more flip-flops
+that has no leaf gate in run 013, with the reason that the rule gives for it.
+
+.. table:: Banks of 8 or more flip-flops without a leaf gate (run 013)
+
+   ============== ============================================= ====== ============ ================ =========================
+   Unit           Bank                                          Flops  Duty         Slack (ns)       Reason
+   ============== ============================================= ====== ============ ================ =========================
+   coder          byte buffer, ``u_code_register.pending``      8      1.8%         +4.564           meets the rule, not gated
+   coder          coded-byte output, ``u_byte_fifo.entry``      9 each 0.1%         +4.825 to +6.178 meets the rule, not gated
+                  (16 banks)
+   coder          state write-back, ``write_word[15:8]``        8 each 99.0%, 99.1% +6.746, +6.819   duty at or above 50%
+                  and ``write_word[7:0]``
+   coder          ``u_interval.qe``                             16     99.6%        +4.107           duty at or above 50%
+   coder          ``u_interval.interval``                       16     27.8%        +5.621           meets the rule, not gated
+   coder          ``u_interval.index_lps``, ``index_mps``       12     0.8%         +7.277           meets the rule, not gated
+   coder          ``clear_address``                             9      0.2%         +6.410           meets the rule, not gated
+   coder          ``u_code_register.count``, ``count_inverted`` 8      27.8%        +4.837           meets the rule, not gated
+   context former ``column``, ``window0`` to ``window2``        13     27.8%        +5.835           meets the rule, not gated
+   context former ``fetch_block``                               10     3.5%         +5.196           meets the rule, not gated
+   input FIFO     ``write_pointer``, ``write_gray`` (pix_clk)   18     100%         +17.415          duty at or above 50%
+   output FIFO    ``read_pointer`` (clk_half)                   9      7.1%         +6.062           meets the rule, not gated
+   output port    ``out_data`` (clk_half)                       8      14.3%        +2.362           meets the rule, not gated
+   ============== ============================================= ====== ============ ================ =========================
+
+Of these 29 banks, 25 meet the rule, and the RTL keeps their multiplexers. The
+state write-back and Qe registers are written on every cycle in the RTL,
+whether or not a decision is in their stage, and the input FIFO's write pointer
+moves with every pixel word, so these fail on duty. For 9 of the 16 coded-byte
+output banks, the state write-back and ``clear_address`` the enable net was not
+identified exactly in the netlist, and their slack is that of the nearest net
+common to the flip-flops' data inputs.
+
+After the clock tree the worst slack at a leaf gate's ``GATE`` pin is -0.022 ns
+(run 013), at the output FIFO's gate of ``buffer_word[31:16]``. Its enable is
+decoded from the ``out_ready`` pin (7.5 ns input delay against ``out_clk``)
+through eight gates and two buffers, not from a register. Every other leaf gate
+has positive slack. The list of every bank below is generated by ``make
+bank-list`` (``scripts/register_banks``) from the clock-tree database.
+
+.. include:: register_banks.rst
 
 8. Power
 ========

@@ -6,7 +6,8 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 netlist=${1:-build/flow/synth.v}
-rtl=${2:-rtl}
+placed=${2:-build/flow/place.odb}
+rtl=${3:-rtl}
 out=build/checks/register_banks_bad
 mkdir -p "$out"
 
@@ -16,6 +17,7 @@ fail() {
 }
 
 [ -f "$netlist" ] || fail "no netlist $netlist"
+[ -f "$placed" ] || fail "no placed database $placed"
 
 # Each case must stop with a non-zero exit and this message
 expect() {
@@ -28,8 +30,18 @@ expect() {
     grep "register_banks: FAIL" "$out/$name.log"
 }
 
-# Missing netlist
+# No kit
+(
+    unset PDK_ROOT
+    expect no_kit "PDK_ROOT is not set" --rtl "$rtl" --netlist "$netlist"
+)
+
+# Missing netlist and database
 expect missing_netlist "no file" --rtl "$rtl" --netlist "$out/missing.v"
+expect missing_database "no file" --rtl "$rtl" --database "$out/missing.odb"
+
+# A database placed but without its clock tree
+expect no_clock_tree "has no clock tree" --rtl "$rtl" --database "$placed"
 
 # No RTL in the folder
 mkdir -p "$out/empty_rtl"
@@ -52,4 +64,5 @@ print(f"took out {count} flip-flops")
 SCRIPT
 expect no_flops "holds no flip-flop" --rtl "$rtl" --netlist "$(pwd)/$out/no_flops.v"
 
-echo "register_banks_bad_input: pass, a missing netlist, an empty RTL folder and a netlist without flip-flops were refused"
+echo "register_banks_bad_input: pass, an unset PDK_ROOT, a missing netlist and database, a database without" \
+     "its clock tree, an empty RTL folder and a netlist without flip-flops were refused"
