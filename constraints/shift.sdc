@@ -44,6 +44,15 @@ if {[llength $leaf_gate_pins]} {
     set_false_path -hold -from [all_registers -clock_pins] -to $leaf_gate_pins
 }
 
+# out_ready reaches the output FIFO's leaf gates through its decode, and the
+# tester moves it 5 ns after the clk edge, long before a later group's gate
+# closes its latch (hold -10 ns at the slow corner in run 013). The same
+# proof makes the GATE value irrelevant in shift, but a clocked port keeps
+# a hold check, so that check moves to the previous edge instead.
+if {[llength $leaf_gate_pins]} {
+    set_multicycle_path -hold 1 -from [all_inputs] -to $leaf_gate_pins
+}
+
 # ----------------------------------------------------------------------------
 # Outputs other than the scan outputs
 # ----------------------------------------------------------------------------

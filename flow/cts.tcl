@@ -473,23 +473,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Each leaf gate goes to the centroid of its bank, so that its subtree is
-# short. The placer puts it nearer its enable logic.
-set dbu [$block getDbUnitsPerMicron]
-foreach gate $leaf_gates {
-    set loads {}
-    foreach iterm [[[output_iterm $gate] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    if {[llength $loads]} {
-        lassign [centroid $loads] x y
-        $gate setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-        $gate setPlacementStatus PLACED
-    }
-}
-note "[llength $leaf_gates] leaf gates moved to their banks, [llength $root_gates] root gates"
+# The leaf gates were placed by their banks before placement repair
+note "[llength $leaf_gates] leaf gates, [llength $root_gates] root gates"
 
 # Root gates that share a group clock share its ungated branch
 set group_clocks [dict create]
@@ -764,6 +749,55 @@ note "leaf reach: $leaf_before sinks out of reach, $leaf_moves drivers moved, $l
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Tree nets by depth below a root, and the nearest with room at each depth
+proc tree_levels {net} {
+    set levels [list [list $net]]
+    while {1} {
+        set next {}
+        foreach net [lindex $levels end] {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[get_property [get_cells [$inst getName]] is_buffer]} {
+                    lappend next [[output_iterm $inst] getNet]
+                }
+            }
+        }
+        if {![llength $next]} {
+            return $levels
+        }
+        lappend levels $next
+    }
+}
+
+# The tree net nearest to a pin at each depth below a root, where a net
+# still has room for one more load
+proc tap_trials {root pin} {
+    global block max_fanout
+    lassign [centroid [list $pin]] pin_x pin_y
+    set trials {}
+    foreach level [tree_levels $root] {
+        set nearest {}
+        foreach net $level {
+            if {[load_count $net] >= $max_fanout || [driver_name $net] eq ""} {
+                continue
+            }
+            set driver [$block findInst [driver_name $net]]
+            lassign [centroid [list [output_iterm $driver]]] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $net]
+            }
+        }
+        if {$nearest ne ""} {
+            lappend trials [lindex $nearest 1]
+        }
+    }
+    return $trials
+}
+
 # ----------------------------------------------------------------------------
 # Balance of root gates and pixel clock halves
 # ----------------------------------------------------------------------------
@@ -846,60 +880,123 @@ foreach group $branch_groups {
 }
 
 # ----------------------------------------------------------------------------
+# Single-mode sessions
+# ----------------------------------------------------------------------------
+# A session of its own with one mode at one corner, as sign-off reads the
+# layout: with several scenes loaded, a generated clock's latency mixes them
+# (slow data against a fast strobe, or another mode's clock). The body runs
+# after the design is timed there, and what it prints comes back.
+proc single_session {mode corner body} {
+    global flow_dir corner_libs
+    write_db $flow_dir/cts_single.odb
+    set script [open $flow_dir/cts_single.tcl w]
+    puts $script [list source $::env(FLOW_SCRIPTS)/settings.tcl]
+    puts $script [list foreach lib $corner_libs($corner) {read_liberty $lib}]
+    puts $script [list read_db $flow_dir/cts_single.odb]
+    puts $script {set ::clock_tree_built 1}
+    puts $script [list read_sdc $::env(SDC_[string toupper $mode])]
+    puts $script {
+        set_propagated_clock [all_clocks]
+        foreach {layer resistance capacitance} $layer_rc {
+            set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+        }
+        set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
+        set_wire_rc -clock  -resistance [lindex $clock_wire_rc 0]  -capacitance [lindex $clock_wire_rc 1]
+        estimate_parasitics -placement
+    }
+    puts $script $body
+    close $script
+    set output [exec openroad -no_init -exit $flow_dir/cts_single.tcl 2>@1]
+    file delete $flow_dir/cts_single.odb $flow_dir/cts_single.tcl
+    return $output
+}
+
+# ----------------------------------------------------------------------------
+# Half-rate divider tap
+# ----------------------------------------------------------------------------
+# The half-rate registers follow the divider's clock pin by its
+# clock-to-output, the mux and their own tree, about 2 ns at the slow
+# corner. On a leaf of its group tree the divider put them 2.35 ns behind
+# the core's registers, and the core-to-half crossings (the output FIFO's
+# credit count) missed hold by 0.72 ns (run 013). The divider goes on the
+# tree net, found by bisection as for the SRAMs below, where the half-rate
+# registers' mean arrival comes closest to the core registers' mean. That
+# lag is measured once in a session of its own, because a generated clock's
+# latency is mixed between corners here.
+set divider_report {}
+foreach divider $divider_flops {
+    set divider_clock [$divider findITerm CLK]
+    set output [single_session func slow [string map [list DIVIDER [$divider getName]] {
+        proc mean_of {pins} {
+            set sum 0.0
+            set count 0
+            foreach pin $pins {
+                set value [get_property $pin arrival_max_rise]
+                if {[string is double -strict $value] && abs($value) < 1e6} {
+                    set sum [expr {$sum + $value}]
+                    incr count
+                }
+            }
+            return [expr {$count ? $sum / $count : "none"}]
+        }
+        puts "divider [mean_of [all_registers -clock clk -clock_pins]] [mean_of [all_registers -clock clk_half -clock_pins]] [mean_of [get_pins {DIVIDER/CLK}]]"
+    }]]
+    if {![regexp {divider (\S+) (\S+) (\S+)} $output -> core_mean half_mean divider_arrival] ||
+        ![string is double -strict $core_mean] || ![string is double -strict $half_mean] ||
+        ![string is double -strict $divider_arrival]} {
+        error "the divider session gave no arrivals:\n$output"
+    }
+    set lag [expr {$half_mean - $divider_arrival}]
+    set target [expr {$core_mean - $lag}]
+    note [format "divider %s: core mean %.3f, half-rate mean %.3f, lag %.3f, target %.3f" \
+        [$divider getName] $core_mean $half_mean $lag $target]
+
+    # The root of its group tree is the first driver up that is not a buffer
+    set root [$divider_clock getNet]
+    while {1} {
+        set driver [$block findInst [driver_name $root]]
+        if {$driver eq "NULL" || ![get_property [get_cells [$driver getName]] is_buffer]} {
+            break
+        }
+        set root [[$driver findITerm A] getNet]
+    }
+    $divider_clock disconnect
+    set trials [tap_trials $root $divider_clock]
+    if {![llength $trials]} {
+        error "no tree net of [$root getName] can take [$divider getName]"
+    }
+    set best {}
+    set low  0
+    set high [expr {[llength $trials] - 1}]
+    while {$low <= $high} {
+        set depth [expr {($low + $high) / 2}]
+        set net [lindex $trials $depth]
+        $divider_clock disconnect
+        $divider_clock connect $net
+        estimate_parasitics -placement
+        set error_ns [expr {[arrival $divider_clock] - $target}]
+        if {$best eq "" || abs($error_ns) < abs([lindex $best 1])} {
+            set best [list $net $error_ns $depth]
+        }
+        if {$error_ns > 0} {
+            set high [expr {$depth - 1}]
+        } else {
+            set low [expr {$depth + 1}]
+        }
+    }
+    $divider_clock disconnect
+    $divider_clock connect [lindex $best 0]
+    lappend divider_report [list [$divider getName] [lindex $best 2] [llength $trials] $lag [lindex $best 1]]
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # SRAM clock advance
 # ----------------------------------------------------------------------------
 # Each SRAM gate goes on a tree net of its own clock with room for one more
 # load. Arrival grows with depth, so the depth is found by bisection, all
 # gates at once, trying at each depth the net nearest the gate; each gate
 # keeps the net whose SRAM arrival came closest to the planned advance.
-proc tree_levels {net} {
-    set levels [list [list $net]]
-    while {1} {
-        set next {}
-        foreach net [lindex $levels end] {
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                set inst [$iterm getInst]
-                if {[get_property [get_cells [$inst getName]] is_buffer]} {
-                    lappend next [[output_iterm $inst] getNet]
-                }
-            }
-        }
-        if {![llength $next]} {
-            return $levels
-        }
-        lappend levels $next
-    }
-}
-
-# The tree net nearest to a pin at each depth below a root, where a net
-# still has room for one more load
-proc tap_trials {root pin} {
-    global block max_fanout
-    lassign [centroid [list $pin]] pin_x pin_y
-    set trials {}
-    foreach level [tree_levels $root] {
-        set nearest {}
-        foreach net $level {
-            if {[load_count $net] >= $max_fanout || [driver_name $net] eq ""} {
-                continue
-            }
-            set driver [$block findInst [driver_name $net]]
-            lassign [centroid [list [output_iterm $driver]]] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-                set nearest [list $distance $net]
-            }
-        }
-        if {$nearest ne ""} {
-            lappend trials [lindex $nearest 1]
-        }
-    }
-    return $trials
-}
-
 set sram_trials  [dict create]
 set sram_targets [dict create]
 set trial_rounds 0
@@ -1026,38 +1123,6 @@ foreach entry $sram_gates {
     set reference [lindex [dict get $sram_targets $gate] 0]
     lappend advance_report [list [[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName] \
         $reference [expr {$reference - [arrival $sram_pin]}]]
-}
-
-# ----------------------------------------------------------------------------
-# Single-mode sessions
-# ----------------------------------------------------------------------------
-# A session of its own with one mode at one corner, as sign-off reads the
-# layout: with several scenes loaded, a generated clock's latency mixes them
-# (slow data against a fast strobe, or another mode's clock). The body runs
-# after the design is timed there, and what it prints comes back.
-proc single_session {mode corner body} {
-    global flow_dir corner_libs
-    write_db $flow_dir/cts_single.odb
-    set script [open $flow_dir/cts_single.tcl w]
-    puts $script [list source $::env(FLOW_SCRIPTS)/settings.tcl]
-    puts $script [list foreach lib $corner_libs($corner) {read_liberty $lib}]
-    puts $script [list read_db $flow_dir/cts_single.odb]
-    puts $script {set ::clock_tree_built 1}
-    puts $script [list read_sdc $::env(SDC_[string toupper $mode])]
-    puts $script {
-        set_propagated_clock [all_clocks]
-        foreach {layer resistance capacitance} $layer_rc {
-            set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-        }
-        set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
-        set_wire_rc -clock  -resistance [lindex $clock_wire_rc 0]  -capacitance [lindex $clock_wire_rc 1]
-        estimate_parasitics -placement
-    }
-    puts $script $body
-    close $script
-    set output [exec openroad -no_init -exit $flow_dir/cts_single.tcl 2>@1]
-    file delete $flow_dir/cts_single.odb $flow_dir/cts_single.tcl
-    return $output
 }
 
 # ----------------------------------------------------------------------------
@@ -1312,49 +1377,78 @@ proc insert_hold_cells {pin cells} {
     return $inserted
 }
 
-set hold_cells {}
-set hold_unmet {}
-for {set round 0} {$round < 6} {incr round} {
-    set ends [find_timing_paths -path_delay min -slack_max $hold_margin \
+# Each round times func at each corner in a session of its own: with both
+# corners loaded here, the half-rate and forwarded clocks' latencies mix, and
+# run 013 put 1.5 ns of delay cells on out_ready's paths into the half-rate
+# registers for hold misses that no single corner has. A delay cell gives
+# about 2.3 times less at the fast corner, so a fast miss counts that much
+# more slow delay.
+set hold_listing {
+    set ends [find_timing_paths -path_delay min -slack_max MARGIN \
         -endpoint_path_count 1 -group_path_count 100000]
-    set pins {}
+    set found {}
     foreach end $ends {
         set endpoint [get_property $end endpoint]
-        # Ports against the forwarded clock were balanced by hand above
-        if {[get_property $endpoint is_port]} {
-            continue
+        if {![get_property $endpoint is_port]} {
+            lappend found [get_full_name $endpoint] [get_property $end slack]
         }
-        lappend pins [get_full_name $endpoint]
     }
-    set pins [lsort -unique $pins]
-    note "hold round $round, [llength $pins] endpoints"
+    # A pin's setup slack starts a new search, which frees the path ends
+    foreach {name slack} $found {
+        puts "endpoint $name $slack [get_property [get_pins $name] slack_max]"
+    }
+}
+set hold_listing [string map [list MARGIN $hold_margin] $hold_listing]
+set fast_ratio 2.3
+set hold_cells {}
+set hold_unmet {}
+for {set round 0} {$round < 4} {incr round} {
+    set need  [dict create]
+    set spare [dict create]
+    foreach corner {slow fast} {
+        foreach line [split [single_session func $corner $hold_listing] \n] {
+            if {![regexp {^endpoint (\S+) (\S+) (\S+)$} $line -> name slack setup]} {
+                continue
+            }
+            set delay [expr {$hold_margin - $slack}]
+            if {$corner eq "fast"} {
+                set delay [expr {$delay * $fast_ratio}]
+            } elseif {[string is double -strict $setup] && abs($setup) < 1e6} {
+                dict set spare $name [expr {$setup - $setup_margin}]
+            }
+            if {![dict exists $need $name] || $delay > [dict get $need $name]} {
+                dict set need $name $delay
+            }
+        }
+    }
+    note "hold round $round, [dict size $need] endpoints"
     set hold_unmet {}
     set inserted 0
-    foreach name $pins {
+    foreach name [lsort [dict keys $need]] {
         set pin [get_pins -quiet $name]
         if {![llength $pin]} {
             continue
         }
-        set need  [expr {$hold_margin - [pin_slack $name slack_min]}]
-        set spare [expr {[pin_slack $name slack_max] - $setup_margin}]
+        set delay [dict get $need $name]
+        set room  [expr {[dict exists $spare $name] ? [dict get $spare $name] : [pin_slack $name slack_max] - $setup_margin}]
         # A miss of several nanoseconds is a fault of the design or its
         # constraints, not a hold to pad out
-        if {$need > $hold_limit} {
+        if {$delay > $hold_limit} {
             lappend hold_unmet $name
             continue
         }
         set cells {}
-        while {$need > 0 && [llength $cells] < 8} {
-            if {$need > 0.18 && $spare >= 0.55} {
+        while {$delay > 0 && [llength $cells] < 8} {
+            if {$delay > 0.18 && $room >= 0.55} {
                 set step {sg13g2_dlygate4sd3_1 0.55}
-            } elseif {$spare >= 0.18} {
+            } elseif {$room >= 0.18} {
                 set step {sg13g2_dlygate4sd1_1 0.18}
             } else {
                 break
             }
             lappend cells [lindex $step 0]
-            set need  [expr {$need - [lindex $step 1]}]
-            set spare [expr {$spare - [lindex $step 1]}]
+            set delay [expr {$delay - [lindex $step 1]}]
+            set room  [expr {$room - [lindex $step 1]}]
         }
         if {![llength $cells]} {
             lappend hold_unmet $name
@@ -1488,6 +1582,12 @@ puts $report ""
 puts $report [format "%-52s %9s %9s" "SRAM clock pin" reference advance]
 foreach line $advance_report {
     puts $report [format "%-52s %9.3f %9.3f" {*}$line]
+}
+puts $report ""
+puts $report [format "%-44s %7s %9s %9s" "half-rate divider, func at slow" depth "lag" "off"]
+foreach line $divider_report {
+    lassign $line name depth levels lag error_ns
+    puts $report [format "%-44s %7s %9.3f %9.3f" $name $depth/$levels $lag $error_ns]
 }
 puts $report ""
 puts $report [format "%-52s %9s %9s" "test clock mux, capture at slow" depth "mean off"]

@@ -52,6 +52,58 @@ foreach bterm [$block getBTerms] {
 global_placement -density $place_density
 
 # ----------------------------------------------------------------------------
+# Leaf clock gates
+# ----------------------------------------------------------------------------
+# Each leaf gate goes to its bank's centroid before repair, so that repair
+# sees the enable wire that stays and the gated subtree is short. Where the
+# enable, with ideal clocks, has less slack than the subtree's insertion
+# delay, the gate goes halfway toward the enable's driver instead, because
+# the gate is clocked that much earlier than its flops once the tree is in.
+set leaf_gate_insertion 0.6
+estimate_parasitics -placement
+set leaf_gates_centred 0
+set leaf_gates_pulled  0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![string match *u_bank_gate* [$inst getName]]} {
+        continue
+    }
+    set bank_x 0.0
+    set bank_y 0.0
+    set bank_flops 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            set bank_x [expr {$bank_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set bank_y [expr {$bank_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr bank_flops
+        }
+    }
+    if {!$bank_flops} {
+        continue
+    }
+    set x [expr {$bank_x / $bank_flops}]
+    set y [expr {$bank_y / $bank_flops}]
+    set slack [get_property [get_pins [$inst getName]/GATE] slack_max]
+    set enable_driver {}
+    foreach iterm [[[$inst findITerm GATE] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set enable_driver [$iterm getInst]
+        }
+    }
+    if {[string is double -strict $slack] && $slack < $leaf_gate_insertion && $enable_driver ne ""} {
+        set box [$enable_driver getBBox]
+        set x [expr {($x + ([$box xMin] + [$box xMax]) / 2.0) / 2.0}]
+        set y [expr {($y + ([$box yMin] + [$box yMax]) / 2.0) / 2.0}]
+        incr leaf_gates_pulled
+    } else {
+        incr leaf_gates_centred
+    }
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+puts "place: leaf gates at their bank centroid $leaf_gates_centred, pulled toward the enable $leaf_gates_pulled"
+
+# ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
 # One tie cell for each tied pin, beside that pin
@@ -116,6 +168,8 @@ puts $report [format "%-24s %12d" "scan flip-flops" $scan_flops]
 puts $report [format "%-24s %12.0f um2" "cell area" $cell_area]
 puts $report [format "%-24s %12.0f um2" "macro area" $macro_area]
 puts $report [format "%-24s %12.0f um2" "core area" $core_area]
+puts $report [format "%-24s %12d" "leaf gates at centroid" $leaf_gates_centred]
+puts $report [format "%-24s %12d" "leaf gates pulled" $leaf_gates_pulled]
 puts $report [format "%-24s %12.2f %%" "utilization" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 close $report
 
