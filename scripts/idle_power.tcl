@@ -54,7 +54,14 @@ if {[catch {
         set_propagated_clock [all_clocks]
         set clocks "propagated through the built tree"
     } else {
-        set clocks "ideal, no tree built"
+        # An unbuffered clock net has transitions of 4 to 18 ns at its pins,
+        # over the clock period, and OpenSTA then counts fewer clock edges
+        # than the activity holds (about 0.97 over the transition), which hid
+        # half of release 1.2's register power at placement (run 013). The
+        # clock nets' pins are held at a tree's transition instead.
+        set clock_pins [get_pins -of_objects [get_nets -of_objects [all_registers -clock_pins]]]
+        set_assigned_transition 0.25 $clock_pins
+        set clocks "ideal, no tree built, clock pins held at 0.25 ns"
     }
 
     # ------------------------------------------------------------------------
