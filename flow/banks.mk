@@ -22,3 +22,21 @@ bank-list: $(BANK_LIST_DATABASE)
 # The case without a clock tree reads the placed database
 test-bank-list: $(FLOW)/synth.v $(FLOW)/place.odb
 	tests/scripts/register_banks_bad_input.sh $(FLOW)/synth.v $(FLOW)/place.odb $(RTL_DIR)
+
+# ----------------------------------------------------------------------------
+# Clock latency of each root and its leaf subtrees
+# ----------------------------------------------------------------------------
+# LATENCY_DATABASE and LATENCY_SPEF may name a routed database and its
+# extracted wires; one report a corner
+LATENCY_DATABASE ?= $(FLOW)/cts.odb
+LATENCY_SPEF     ?=
+
+.PHONY: clock-latency
+
+clock-latency: $(LATENCY_DATABASE)
+	@mkdir -p $(dir $(FLOW))checks
+	for corner in slow fast; do \
+	    LATENCY_DATABASE=$(LATENCY_DATABASE) LATENCY_SPEF=$(subst CORNER,$$corner,$(LATENCY_SPEF)) \
+	    LATENCY_CORNER=$$corner LATENCY_REPORT=$(dir $(FLOW))checks/clock_latency_$$corner.txt \
+	    $(OPENROAD) -no_init -exit scripts/clock_latency.tcl || exit 1; \
+	done

@@ -32,10 +32,12 @@ clone with equal stage inputs).
 
 Release 2.0, in progress on main, keeps the function, pinout, memories,
 outline and modes and cuts clock power with 150 leaf clock gates inside the
-units (plan, section 4.4; run 012). It has been judged at placement only:
-standard-cell power on the workload falls by 30% there against release 1.2's
-placement by the same measure, and setup is +0.250 ns. Its layout has not been
-routed or signed off, so every figure in the table below is release 1.2's.
+units (plan, section 4.4; runs 012 and 013). Its first tree routed without
+the ECO stage reads 38.92 mW on the halftone workload at the typical corner
+by the project's power split (standard cells 26.15 mW), against release
+1.2's 74.05 mW at sign-off and the goal of 59.2 mW, and idles at 12.74% of
+full load (run 013, section 6). It has not been signed off, so every figure
+in the table below is release 1.2's.
 From this release `make signoff` signs off one layout, the antenna ECO's,
 with `signoff/cottonwood.toml` on both workloads.
 
@@ -110,12 +112,25 @@ Closed:
 
 Open:
 
-- Release 2.0 has not passed routing, the antenna ECO or sign-off, and its
-  first clock tree left setup at -0.467 ns and hold at -0.718 ns in func at
-  the slow corner (run 012); its power goal of 59.2 mW (a goal in
-  `signoff/cottonwood.common.toml`) is not yet judged. The register-bank list
-  (`scripts/register_banks`) has been generated for release 1.2 only, and the bench's runs take 61 to 90 s on the gated RTL against the
-  40 s that the sign-off command asks for (run 012).
+- Release 2.0 has not been signed off. Run 013 read the first gated tree's
+  paths and fixed their classes at the clock tree stage (func hold +0.101 ns,
+  shift hold +0.264 ns, func setup -0.321 ns at the slow corner) and routed it
+  with no overflow, router violation or antenna violation; the ECO stage,
+  antenna diodes, GDS and sign-off of that layout follow
+  (`runs/013_gated_clock_tree.rst`). The register-bank list (`make
+  bank-list`) on the gated design's first tree has 179 banks of 8 or more
+  flops, 150 of them gated; 25 ungated banks meet the rule and keep their
+  multiplexers, and one leaf gate missed its `GATE` setup by 0.022 ns there,
+  with an enable decoded from `out_ready` (plan, section 4.4).
+- The bench's twelve runs take 51.1 s on the gated RTL against the 40 s that
+  the sign-off command asks for, because Verilator evaluates the kit's clock
+  gate model slowly; a Verilator-only latch in the wrapper took them to
+  25.2 s but is refused by the sign-off command's design check, which allows
+  no code that one tool reads and another does not (run 013, section 1).
+- The mutants check on the gated RTL caught 30 of 30 and 19 of 20 in
+  control logic; the survivor is `dropped_wrap` stuck at 0 in the
+  configuration decoder, which the locked bench never drives to a wrap of
+  the dropped-pixel count (run 013).
 
 `signoff/pending` is empty. Outside the sign-off items:
 
