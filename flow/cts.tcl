@@ -510,6 +510,44 @@ dict for {parent_name gates} $group_clocks {
 }
 lappend branch_groups [list [$pixel_clock_net getName] $pixel_branches]
 
+# The half-rate tree has no root gate, but the output FIFO's entry banks sit
+# two gates below it (data gate, then leaf gate) and came 0.8 ns after its
+# other registers, which broke the 0.5 ns limit on the half-rate port
+# registers' spread (run 013). Its gates are branches of their own, and the
+# other loads go behind one buffer, as on a group clock.
+foreach entry $test_muxes {
+    if {![string match *u_half_mux* [[lindex $entry 0] getName]]} {
+        continue
+    }
+    set half_net [lindex $entry 2]
+    set gates {}
+    set loads {}
+    foreach iterm [$half_net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[get_property [get_cells [[$iterm getInst] getName]] is_clock_gate]} {
+            lappend gates [$iterm getInst]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {![llength $gates] || ![llength $loads]} {
+        continue
+    }
+    set branches {}
+    foreach gate $gates {
+        lappend branches [list [$gate findITerm CLK] [[output_iterm $gate] getNet]]
+    }
+    lassign [centroid $loads] x y
+    set buffer [insert_buffer -load_pins [lmap iterm $loads {sta_pin $iterm}] \
+        -buffer_cell $branch_buffer -location [list $x $y] \
+        -buffer_name half_ungated -net_name half_ungated_clk]
+    set buffer [$block findInst [get_full_name $buffer]]
+    lappend branches [list [$buffer findITerm A] [[output_iterm $buffer] getNet]]
+    lappend branch_groups [list [$half_net getName] $branches]
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -915,14 +953,20 @@ proc single_session {mode corner body} {
 # Half-rate divider tap
 # ----------------------------------------------------------------------------
 # The half-rate registers follow the divider's clock pin by its
-# clock-to-output, the mux and their own tree, about 2 ns at the slow
+# clock-to-output, the mux and their own tree, about 2.5 ns at the slow
 # corner. On a leaf of its group tree the divider put them 2.35 ns behind
 # the core's registers, and the core-to-half crossings (the output FIFO's
-# credit count) missed hold by 0.72 ns (run 013). The divider goes on the
-# tree net, found by bisection as for the SRAMs below, where the half-rate
-# registers' mean arrival comes closest to the core registers' mean. That
-# lag is measured once in a session of its own, because a generated clock's
-# latency is mixed between corners here.
+# credit count) missed hold by 0.72 ns (run 013); held 1.0 ns before the
+# core's mean instead, the credit count needed hold cells that cost it
+# 0.54 ns of setup. The divider goes on the tree net, found by bisection as
+# for the SRAMs below, where the half-rate registers' mean arrival comes
+# closest to the core registers' mean, which is the root of the group tree
+# in practice. A buffer beside its clock pin keeps the edge sharp, because
+# the root net's wire gave it 272 ps of slew at typical (limit 150 ps). The
+# lag is measured in a session of its own, because a generated clock's
+# latency is mixed between corners here. In capture the divider leads the
+# core's port registers by about 2 ns, and the sign-off configuration lists
+# it with the registers clocked apart for pin timing.
 set divider_report {}
 foreach divider $divider_flops {
     set divider_clock [$divider findITerm CLK]
@@ -986,6 +1030,10 @@ foreach divider $divider_flops {
     }
     $divider_clock disconnect
     $divider_clock connect [lindex $best 0]
+    estimate_parasitics -placement
+    lassign [centroid [list $divider_clock]] x y
+    insert_buffer -load_pins [list [sta_pin $divider_clock]] -buffer_cell $leaf_buffer \
+        -location [list $x $y] -buffer_name divider_clock -net_name divider_clock_net
     lappend divider_report [list [$divider getName] [lindex $best 2] [llength $trials] $lag [lindex $best 1]]
 }
 estimate_parasitics -placement

@@ -57,9 +57,12 @@ global_placement -density $place_density
 # Each leaf gate goes to its bank's centroid before repair, so that repair
 # sees the enable wire that stays and the gated subtree is short. Where the
 # enable, with ideal clocks, has less slack than the subtree's insertion
-# delay, the gate goes halfway toward the enable's driver instead, because
-# the gate is clocked that much earlier than its flops once the tree is in.
+# delay, the gate moves toward the enable's driver by at most a leaf
+# cluster's diameter, because the gate is clocked that much earlier than its
+# flops once the tree is in. Moved halfway instead, one gate ended 330 um
+# from its bank and drove its subtree with a 1.33 ns slew (run 013).
 set leaf_gate_insertion 0.6
+set leaf_gate_pull      60.0
 estimate_parasitics -placement
 set leaf_gates_centred 0
 set leaf_gates_pulled  0
@@ -92,8 +95,12 @@ foreach inst [$block getInsts] {
     }
     if {[string is double -strict $slack] && $slack < $leaf_gate_insertion && $enable_driver ne ""} {
         set box [$enable_driver getBBox]
-        set x [expr {($x + ([$box xMin] + [$box xMax]) / 2.0) / 2.0}]
-        set y [expr {($y + ([$box yMin] + [$box yMax]) / 2.0) / 2.0}]
+        set dx [expr {([$box xMin] + [$box xMax]) / 2.0 - $x}]
+        set dy [expr {([$box yMin] + [$box yMax]) / 2.0 - $y}]
+        set distance [expr {abs($dx) + abs($dy)}]
+        set step [expr {min(0.5, $distance > 0 ? $leaf_gate_pull * $dbu / $distance : 0.0)}]
+        set x [expr {$x + $dx * $step}]
+        set y [expr {$y + $dy * $step}]
         incr leaf_gates_pulled
     } else {
         incr leaf_gates_centred

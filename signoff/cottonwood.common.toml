@@ -71,6 +71,15 @@ reason = "scan-in lockup latches on the undelayed clock ahead of the staggered g
 name   = ["u_core.u_scan_control.gen_chain*.u_retime"]
 reason = "scan-out retiming flops on the undelayed clock, apart from the staggered group subtrees by design"
 
+# The half-rate divider hangs at the root of its group tree, so that the
+# half-rate registers, which follow it by about 2.5 ns, arrive with the core's
+# and the crossings from the core keep their hold. In capture it is a port
+# register of out_clk and leads the core's port registers by about 2 ns;
+# out_clk and the half-rate port registers all follow it.
+[[timing.offset]]
+name   = ["u_core.u_clock_control.half_divider*"]
+reason = "half-rate divider at the root of its group tree, ahead of the core's registers by the half-rate tree's lag"
+
 [[timing.macro_pin]]
 name   = ["u_pad_irq/pad", "u_pad_pix_ready/pad", "u_pad_out_clk/pad", "u_pad_out_data_*/pad", "u_pad_out_valid/pad"]
 reason = "the specification's 10 pF board load is beyond the pad's max_capacitance but inside its delay tables"
