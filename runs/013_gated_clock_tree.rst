@@ -349,3 +349,76 @@ stays listed. The shift-enable proof passed on the stitched netlist of run
 013 (6,689 scan flops, 157 gates open by ``SCE``, 11 SRAM gates shut), and
 the early sign-off run on it passed its constraints checks (constrained 26
 of 26).
+
+8. Routing and the ECO stage
+============================
+
+The tree of section 4 was routed in 803 s. Global routing left no
+overflowing gcell, and setup and hold at the slow corner on its wires read
+-0.559 ns and -0.594 ns. Detailed routing ended with no router violation
+and no antenna violation after 185 repair diodes and 12 pad input diodes.
+The ECO stage repaired on the flow's extraction in two rounds (1,119 s) and
+kept the second. Its report follows.
+
+.. code-block:: text
+
+                         setup WNS (ns)       hold WNS (ns)   slew, cap, fanout
+   mode, corner        before     after    before     after    before     after
+   func slow           -2.266     0.141    -0.727     0.071        58         0
+   func fast            3.186     3.057    -0.334     0.051         1         0
+   shift slow           4.983     4.380    -0.727     0.079        57         0
+   shift fast           4.282     4.078    -0.334     0.051         0         0
+   capture slow         1.882     1.519    -0.727     0.071        58         0
+   capture fast         3.035     2.909    -0.334     0.051         1         0
+
+   round  shortfall  hold cells  cells added  nets routed again
+   1          2.115         245          300                469
+   2          0.000          25           27                 41
+
+The worst hold misses before the ECO were the context former's line data
+flops (``line_wdata``), whose leaf gate drives its subtree over 0.211 pF with
+a 1.33 ns slew and 1.24 ns of delay at the slow corner. That gate is one of
+the 14 that placement pulled halfway toward the enable's driver, 330 um from
+its bank, which sits along the line buffer's pins; the ECO mended the hold
+with delay cells. Pulling a gate over a fraction of the distance rather than
+a fixed reach is a fault of this run's placement rule, left for the next
+run. No other leaf gate output exceeds 0.6 ns of slew.
+
+9. First sign-off of the layout
+===============================
+
+The antenna stage gave that layout 67 diodes in two rounds. Its first round
+left one gate (``hold11148/A``) at a ratio of 499.8 on Metal2 after routing
+its net again, where it had been 183.6 before, and the stage skipped gates
+that already had a diode. The stage now gives such a gate one more diode,
+and the layout passed with 68 diodes and no flow antenna violation. The
+flow's extraction of it read func setup -0.016 ns at the slow corner and
+the line buffer's ``A_ADDR[1]`` at 0.658 ns of slew, against the macro's
+0.5952 ns. Its net runs 585 um from a size-1 flop, and the diode and the
+rerouted wire pushed it over.
+
+``make signoff`` ran on that layout while other runs shared the machine.
+Its checks gave these verdicts:
+
+- passed: lock, design, size, structure, placement, antenna, grid, bench,
+  crossings, parasitics, equiv, corners, slack (57 of 57, so the flow's
+  -0.016 ns was its pessimism), sdc, constrained, exceptions, coverage,
+  routing, macros, mutants, rtl, lvs, drc, power and ir, the goals (power
+  38.724 mW on the halftone workload against the goal of 59.2 mW, release
+  1.2 74.05 mW), and the shift workload's power (26.705 mW, release 1.2
+  27.83 mW) and IR.
+- record failed, as it must when the main figures move: power, cell area
+  (708,850 against 790,240 um2), synthesized cells (21,959 against 31,562),
+  wire length and the exception counts differ from release 1.2's recorded
+  row, so the release 2.0 sign-off is run with ``--record``.
+- electrical failed on that one slew (0.6519 ns).
+- clocks failed on three counts. The half-rate port registers spread
+  0.535 ns against 0.5 ns, because the output FIFO's entry banks sit two
+  gates below the half-rate root and came 0.8 ns after its other registers.
+  With the divider hung at the root, its clock pin had 272 ps of slew at
+  typical against 150 ps, and in capture, where it is a port register of
+  ``out_clk``, it came 2.17 ns before the core's mean against 1.2 ns.
+- gatesim failed on the ``backpressure`` run, which gave no verdict within
+  the command's 20 minutes while the machine was loaded well past its core
+  count; the other 23 items passed. Run alone afterwards from the same
+  build, its first seed passed in 425 s.

@@ -29,6 +29,16 @@ set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode_reach      40.0
 set rounds_max       4
 
+# A diode and the rerouted wire that reaches it add load, and an input that
+# ends over its slew limit at the slow corner gets a buffer beside it, fed by
+# its old net (run 013: the line buffer's A_ADDR[1] went from under 0.595 ns
+# to 0.658 ns). Slews come from an extraction in this session, with the slow
+# corner's capacitance scale of the flow's extraction.
+set drive_cells      {sg13g2_buf_4 sg13g2_buf_2}
+set drive_reach      100.0
+set slow_capacitance 1.12
+set rcx_rules        $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
 set route_layers     Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set route_end_iteration 64
@@ -90,7 +100,15 @@ proc wire_length {net} {
             || $op == $::odb::dbWireDecoder_VWIRE} {
             set previous ""
         } elseif {$op == $::odb::dbWireDecoder_JUNCTION} {
-            set previous [dict get $points [$decoder getJunctionValue]]
+            set junction [$decoder getJunctionValue]
+            if {![dict exists $points $junction]} {
+                error "wire of [$net getName] branches from junction $junction, which it never reached"
+            }
+            set previous [dict get $points $junction]
+        } elseif {($op == $::odb::dbWireDecoder_VIA || $op == $::odb::dbWireDecoder_TECH_VIA)
+                  && $previous ne ""} {
+            # A via keeps the point, and a branch may start from it
+            dict set points [$decoder getJunctionId] $previous
         } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
             lassign [$decoder getPoint] x y
             dict set points [$decoder getJunctionId] [list $x $y]
@@ -237,15 +255,19 @@ proc run_box {run} {
     return [list [$first xMin] [lindex $run 0] [$last xMax]]
 }
 
-proc place_diode {iterm index} {
-    global block dbu diode_master fill_cells diode_reach runs
+# Puts an instance into the fill run nearest a pin, within a reach (um).
+# Returns its distance from the pin, and the fill cells removed and added, or
+# nothing where no run is near enough.
+proc place_in_fill {inst iterm reach} {
+    global block dbu fill_cells runs
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set width [$diode_master getWidth]
-    set height [$diode_master getHeight]
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
 
-    # Nearest room for the diode in any fill run
+    # Nearest room in any fill run
     set best -1
     set best_distance 0
     set best_x 0
@@ -256,70 +278,66 @@ proc place_diode {iterm index} {
             incr position
             continue
         }
-        set diode_x [expr {min(max($x - $width / 2, $x0), $x1 - $width)}]
-        set distance [expr {abs($diode_x + $width / 2 - $x) + abs($row_y + $height / 2 - $y)}]
+        set cell_x [expr {min(max($x - $width / 2, $x0), $x1 - $width)}]
+        set distance [expr {abs($cell_x + $width / 2 - $x) + abs($row_y + $height / 2 - $y)}]
         if {$best < 0 || $distance < $best_distance} {
             set best $position
             set best_distance $distance
-            set best_x $diode_x
+            set best_x $cell_x
         }
         incr position
     }
-    # A diode far from the gate may join its net at the driver's end and
-    # protect nothing, so the gate is listed instead
-    if {$best < 0 || $best_distance > $diode_reach * $dbu} {
+    if {$best < 0 || $best_distance > $reach * $dbu} {
         return ""
     }
 
-    # The diode sits on the site grid of its row, at the run's left edge or
+    # The cell sits on the site grid of its row, at the run's left edge or
     # a whole number of sites into it. Only the fill cells that it overlaps
     # go, and fill closes the gaps that they leave on either side.
     set run [lindex $runs $best]
     lassign [run_box $run] x0 row_y x1
     set site_width [expr {round(0.48 * $dbu)}]
-    set diode_x [expr {$x0 + (($best_x - $x0) / $site_width) * $site_width}]
-    set diode_end [expr {$diode_x + $width}]
+    set cell_x [expr {$x0 + (($best_x - $x0) / $site_width) * $site_width}]
+    set cell_end [expr {$cell_x + $width}]
     set orient [[lindex $run 1] getOrient]
-    set name antenna_eco_$index
+    set name [$inst getName]
 
     set left {}
     set right {}
     set gaps {}
     set removed 0
-    foreach inst [lrange $run 1 end] {
-        set box [$inst getBBox]
+    foreach fill [lrange $run 1 end] {
+        set box [$fill getBBox]
         set from [$box xMin]
         set to [$box xMax]
-        if {$to <= $diode_x} {
-            lappend left $inst
-        } elseif {$from >= $diode_end} {
-            lappend right $inst
+        if {$to <= $cell_x} {
+            lappend left $fill
+        } elseif {$from >= $cell_end} {
+            lappend right $fill
         } else {
-            if {$from < $diode_x} {
-                lappend gaps [list $from $diode_x left]
+            if {$from < $cell_x} {
+                lappend gaps [list $from $cell_x left]
             }
-            if {$to > $diode_end} {
-                lappend gaps [list $diode_end $to right]
+            if {$to > $cell_end} {
+                lappend gaps [list $cell_end $to right]
             }
-            odb::dbInst_destroy $inst
+            odb::dbInst_destroy $fill
             incr removed
         }
     }
 
-    set diode [odb::dbInst_create $block $diode_master $name]
-    $diode setOrient $orient
-    $diode setLocation $diode_x $row_y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect [$iterm getNet]
+    $inst setOrient $orient
+    $inst setLocation $cell_x $row_y
+    $inst setPlacementStatus PLACED
 
     set added 0
     foreach gap $gaps {
         lassign $gap from to side
         foreach cell $fill_cells {
-            set master [[ord::get_db] findMaster $cell]
-            set cell_width [$master getWidth]
+            set fill_master [[ord::get_db] findMaster $cell]
+            set cell_width [$fill_master getWidth]
             while {$to - $from >= $cell_width} {
-                set fill [odb::dbInst_create $block $master ${name}_fill_$added]
+                set fill [odb::dbInst_create $block $fill_master ${name}_fill_$added]
                 $fill setOrient $orient
                 $fill setLocation $from $row_y
                 $fill setPlacementStatus PLACED
@@ -333,14 +351,62 @@ proc place_diode {iterm index} {
         }
     }
 
-    # What is left of the run on either side of the diode
+    # What is left of the run on either side of the cell
     set runs [lreplace $runs $best $best]
     foreach part [list $left $right] {
         if {[llength $part]} {
             lappend runs [list $row_y {*}[lsort -command compare_x $part]]
         }
     }
-    return [list $diode [expr {$best_distance / double($dbu)}] $removed $added]
+    return [list [expr {$best_distance / double($dbu)}] $removed $added]
+}
+
+# A diode far from the gate may join its net at the driver's end and
+# protect nothing, so the gate is listed instead
+proc place_diode {iterm index} {
+    global block diode_master diode_reach
+    set diode [odb::dbInst_create $block $diode_master antenna_eco_$index]
+    set placement [place_in_fill $diode $iterm $diode_reach]
+    if {$placement eq ""} {
+        odb::dbInst_destroy $diode
+        return ""
+    }
+    [$diode findITerm A] connect [$iterm getNet]
+    return [list $diode {*}$placement]
+}
+
+# Input pins over a slew or capacitance limit at the slow corner, on this
+# session's extraction of the routed design
+proc slew_violators {} {
+    global eco_dir rcx_rules slow_capacitance
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $eco_dir/antenna_drive_nominal.spef
+    set raw [open $eco_dir/antenna_drive_nominal.spef]
+    set text [read $raw]
+    close $raw
+    if {[string first "*C_UNIT 1 PF" $text] < 0} {
+        error "the drive check's extraction has no '*C_UNIT 1 PF' header"
+    }
+    set scaled [open $eco_dir/antenna_drive_slow.spef w]
+    puts -nonewline $scaled [string map [list "*C_UNIT 1 PF" "*C_UNIT $slow_capacitance PF"] $text]
+    close $scaled
+    file delete $eco_dir/antenna_drive_nominal.spef
+    read_spef $eco_dir/antenna_drive_slow.spef
+    set pins {}
+    foreach kind {max_slew max_capacitance} {
+        sta::redirect_string_begin
+        report_check_types -$kind -violators -no_line_splits
+        foreach line [split [sta::redirect_string_end] \n] {
+            if {[regexp {^\s*(\S+/[^/\s]+)\s.*\(VIOLATED\)$} $line -> name]
+                && [lindex [split $name /] end] ne "pad"} {
+                set pin [get_pins -quiet $name]
+                if {[llength $pin] && [get_property $pin direction] eq "input"} {
+                    lappend pins $name
+                }
+            }
+        }
+    }
+    return [lsort -unique $pins]
 }
 
 proc compare_x {first second} {
@@ -372,6 +438,13 @@ set rerouted [dict create]
 set moved_by_router [dict create]
 set drc_count 0
 set round_lines {}
+
+set drive_pins {}
+set drive_buffers {}
+
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
 
 set_routing_layers -signal $route_layers -clock $route_layers
 foreach {layer adjustment} $layer_adjustments {
@@ -405,7 +478,14 @@ for {set round 1} {$round <= $rounds_max} {incr round} {
     foreach entry $selected {
         lassign $entry iterm ratio layer
         set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        if {[dict exists $protected [$iterm getId]] || [dict exists $out_of_reach $pin]} {
+        # A gate that is still at the limit once its net is routed again
+        # (run 013: 183.6 before, 499.8 after, on a Metal2 branch that the
+        # router left apart from the diode) gets one more diode
+        if {[dict exists $out_of_reach $pin]} {
+            continue
+        }
+        if {[dict exists $protected [$iterm getId]] &&
+            ($ratio < $ratio_limit || [dict get $protected [$iterm getId]] >= 2)} {
             continue
         }
         set placement [place_diode $iterm [llength $inserted]]
@@ -417,12 +497,48 @@ for {set round 1} {$round <= $rounds_max} {incr round} {
         incr fill_removed $removed
         incr fill_added $added
         incr placed
-        dict set protected [$iterm getId] 1
+        dict incr protected [$iterm getId]
         lappend inserted [list $pin [[[$iterm getInst] getMaster] getName] [[$iterm getNet] getName] \
             $ratio $layer [$diode getName] $distance $round]
         dict set touched [[$iterm getNet] getName] 1
     }
-    if {$placed == 0} {
+    # Inputs over their slew limit after the last round get a buffer
+    # beside them, which takes them off their old net
+    set buffered 0
+    foreach name $drive_pins {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set old_net [$iterm getNet]
+        # Fill runs beside the SRAM pins are short, so the smaller buffer
+        # serves where the larger one finds no room
+        set buffer [insert_buffer -load_pins [list $pin] -buffer_cell [lindex $drive_cells 0] \
+            -buffer_name antenna_drive -net_name antenna_drive_net]
+        set buffer [$block findInst [get_full_name $buffer]]
+        set placement ""
+        foreach cell $drive_cells {
+            if {[[$buffer getMaster] getName] ne $cell} {
+                replace_cell [$buffer getName] $cell
+            }
+            set placement [place_in_fill $buffer $iterm $drive_reach]
+            if {$placement ne ""} {
+                break
+            }
+        }
+        if {$placement eq ""} {
+            error "no fill run within $drive_reach um of $name for its drive buffer"
+        }
+        lassign $placement distance removed added
+        incr fill_removed $removed
+        incr fill_added $added
+        incr buffered
+        lappend drive_buffers [list $name [$buffer getName] $distance $round]
+        dict set touched [$old_net getName] 1
+        dict set touched [[$iterm getNet] getName] 1
+    }
+    if {$placed == 0 && $buffered == 0} {
         global_route -end_incremental
         break
     }
@@ -446,8 +562,8 @@ for {set round 1} {$round <= $rounds_max} {incr round} {
         -droute_end_iter $route_end_iteration \
         -verbose         1
     set drc_count [drt::detailed_route_num_drvs]
-    lappend round_lines [format "round %d: %d diodes, %d nets routed again, %d router DRC violations" \
-        $round $placed [dict size $touched] $drc_count]
+    lappend round_lines [format "round %d: %d diodes, %d drive buffers, %d nets routed again, %d router DRC violations" \
+        $round $placed $buffered [dict size $touched] $drc_count]
 
     # The router also moves neighbours of the new wires, and routing again
     # can lengthen other gates' wires on the same nets. Every net whose wire
@@ -458,7 +574,13 @@ for {set round 1} {$round <= $rounds_max} {incr round} {
         if {[dict exists $touched $name] || ![dict exists $lengths_before $name]
             || [dict get $lengths_before $name] ne $record} {
             set net [$block findNet $name]
-            if {[lindex $record 0] >= $length_select || [dict exists $candidate_names $name]} {
+            set into_macro 0
+            foreach iterm [$net getITerms] {
+                if {[is_macro_input $iterm]} {
+                    set into_macro 1
+                }
+            }
+            if {[lindex $record 0] >= $length_select || [dict exists $candidate_names $name] || $into_macro} {
                 lappend again $net
             }
             if {![dict exists $touched $name]} {
@@ -467,6 +589,8 @@ for {set round 1} {$round <= $rounds_max} {incr round} {
         }
     }
     set selected [select_gates $again]
+    set drive_pins [slew_violators]
+    note "round $round: [llength $drive_pins] inputs over a slew or capacitance limit"
 }
 
 # ----------------------------------------------------------------------------
@@ -506,6 +630,8 @@ puts $report [format "%-44s %10d" "antenna violations, flow check" $antenna_coun
 puts $report [format "%-44s %10d" "gates without room for a diode" [dict size $out_of_reach]]
 puts $report [format "%-44s %10d" "gates at the selection figure after" [llength $after_selected]]
 puts $report [format "%-44s %10d" "gates at the limit after" $after_over]
+puts $report [format "%-44s %10d" "drive buffers added" [llength $drive_buffers]]
+puts $report [format "%-44s %10d" "inputs over a slew limit after, slow" [llength $drive_pins]]
 puts $report ""
 foreach line $round_lines {
     puts $report $line
@@ -515,6 +641,17 @@ puts $report "Gates given a diode (ratio before the ECO, metal, diode, distance 
 foreach entry $inserted {
     lassign $entry pin master net ratio layer diode distance round
     puts $report [format "  %-60s %-32s %7.1f %-7s %-18s %6.1f um  %d" $pin $master $ratio $layer $diode $distance $round]
+}
+if {[llength $drive_buffers]} {
+    puts $report ""
+    puts $report "Inputs given a drive buffer (buffer, distance from pin, round):"
+    foreach entry $drive_buffers {
+        lassign $entry pin buffer distance round
+        puts $report [format "  %-60s %-24s %6.1f um  %d" $pin $buffer $distance $round]
+    }
+}
+foreach name $drive_pins {
+    puts $report "Input over a slew or capacitance limit after the ECO: $name"
 }
 if {[dict size $out_of_reach]} {
     puts $report ""
@@ -545,6 +682,6 @@ save_image -width $image_width $eco_dir/antenna.png
 
 # Gates between the selection figure and the limit are listed, not failed:
 # the stricter deck on the GDS decides
-if {$drc_count > 0 || $antenna_count > 0 || $after_over > 0} {
-    error "antenna ECO leaves $drc_count DRC violations, $antenna_count flow antenna violations and $after_over gates at the limit, see antenna.rpt"
+if {$drc_count > 0 || $antenna_count > 0 || $after_over > 0 || [llength $drive_pins] > 0} {
+    error "antenna ECO leaves $drc_count DRC violations, $antenna_count flow antenna violations, $after_over gates at the limit and [llength $drive_pins] inputs over a slew limit, see antenna.rpt"
 }
