@@ -27,6 +27,7 @@ set length_select    60.0
 set antenna_cell     sg13g2_antennanp
 set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode_reach      40.0
+set diode_reach_far  80.0
 set rounds_max       4
 
 # A diode and the rerouted wire that reaches it add load, and an input that
@@ -362,11 +363,17 @@ proc place_in_fill {inst iterm reach} {
 }
 
 # A diode far from the gate may join its net at the driver's end and
-# protect nothing, so the gate is listed instead
+# protect nothing. Where no fill run lies within the usual reach, a run
+# within the far reach is taken, and the check after routing shows whether
+# it served; beyond that the gate is listed instead. Run 014's line data
+# gate, in the dense logic by the line buffer's pins, had none within 40 um.
 proc place_diode {iterm index} {
-    global block diode_master diode_reach
+    global block diode_master diode_reach diode_reach_far
     set diode [odb::dbInst_create $block $diode_master antenna_eco_$index]
     set placement [place_in_fill $diode $iterm $diode_reach]
+    if {$placement eq ""} {
+        set placement [place_in_fill $diode $iterm $diode_reach_far]
+    }
     if {$placement eq ""} {
         odb::dbInst_destroy $diode
         return ""
@@ -655,7 +662,7 @@ foreach name $drive_pins {
 }
 if {[dict size $out_of_reach]} {
     puts $report ""
-    puts $report "Gates with no room for a diode within $diode_reach um (ratio before the ECO, metal):"
+    puts $report "Gates with no room for a diode within $diode_reach_far um (ratio before the ECO, metal):"
     dict for {pin entry} $out_of_reach {
         puts $report [format "  %-60s %7.1f %s" $pin {*}$entry]
     }

@@ -1,0 +1,112 @@
+.. ============================================================================
+.. 014_gated_signoff.rst  Run record: release 2.0 layout and its sign-off
+.. ============================================================================
+
+==============================================================
+Run 014: release 2.0 layout and its sign-off
+==============================================================
+
+The first sign-off of the gated layout (run 013, section 9) failed on the
+half-rate clock's spread and the divider's clock pin, on one SRAM input's
+slew after the antenna diodes, and on a gate simulation that ran out of time
+on a loaded machine. Run 014 takes the fixes through the whole flow again,
+from placement, at commit 8559667 and with the same tools as run 013 (8
+threads for the flow stages).
+
+1. Changes
+==========
+
+- The half-rate net is balanced like a group clock: its two gates (the
+  output FIFO's data gate and its own leaf gate) are branches, the other
+  loads go behind one buffer, and delay cells match the branches. The
+  spread of the branch means fell from 0.529 to 0.074 ns at the tree stage.
+- The divider stays at the root of its group tree, where the half-rate
+  registers come closest to the core's, with a buffer beside its clock pin.
+  The sign-off configuration lists it with the registers clocked apart for
+  pin timing. Held 1.0 ns before the core's mean instead (a trial of this
+  run), the output FIFO's credit count needed hold cells and then missed
+  setup by 0.542 ns at the tree stage.
+- Placement pulls a leaf gate toward its enable's driver by at most 60 um.
+- The antenna stage gives a gate that is still at the limit after its net
+  is routed again a second diode, and an input over its slew or capacitance
+  limit after a round a buffer beside it (run 013, section 9).
+
+2. Clock tree and routing
+=========================
+
+The table gives the tree stage's own report, one session per mode and
+corner, against run 013's tree.
+
+.. list-table:: Clock tree stage
+   :header-rows: 1
+
+   * - Figure
+     - Run 013
+     - Run 014
+   * - func slow setup WNS / TNS (ns)
+     - -0.321 / -0.440
+     - -0.326 / -0.326
+   * - func hold WNS, slow / fast (ns)
+     - +0.101 / +0.100
+     - +0.101 / +0.100
+   * - shift hold WNS, slow / fast (ns)
+     - +0.264 / +0.100
+     - +0.252 / +0.100
+   * - capture setup WNS, slow (ns)
+     - +1.712
+     - +1.777
+   * - func hold delay cells
+     - 1,158
+     - 1,150
+   * - clock tree buffers
+     - 1,635
+     - 1,636
+   * - half-rate branch spread (ns)
+     - not balanced
+     - 0.529 to 0.074, 5 cells
+
+Routing took 842 s with no overflowing gcell, no router violation and no
+antenna violation (184 repair diodes). The ECO stage's report follows.
+
+.. code-block:: text
+
+                         setup WNS (ns)       hold WNS (ns)   slew, cap, fanout
+   mode, corner        before     after    before     after    before     after
+   func slow           -1.549    -0.033    -0.613     0.099        53         0
+   func fast            3.161     3.067    -0.236     0.035         1         0
+   shift slow           5.019     4.454    -0.613     0.162        52         0
+   shift fast           4.296     4.106    -0.236     0.051         0         0
+   capture slow         1.925     1.373    -0.613     0.099        53         0
+   capture fast         3.051     2.866    -0.236     0.035         1         0
+
+The flow's worst func path after the ECO is the divider's recovery from the
+core reset synchronizer (-0.033 ns by the flow's extraction), whose last
+stage drives the reset tree from a size-1 flop.
+
+The clock arrivals below are from ``make clock-latency`` on the ECO's
+database with its extracted wires: for each root, the mean and range of its
+own registers' arrivals and the range over its leaf-gated banks, and the
+leaf banks' mean offset from the root's own registers.
+
+.. code-block:: text
+
+   root (slow corner)                      flops   mean    min    max  gates  leaf min  leaf max  offset
+   u_core.clk_half                            28  4.286  4.276  4.297      1     4.354     4.356   0.069
+   u_core.g_gate[0] (ungated side)            17  3.781  3.746  3.826      4     4.266     4.350   0.531
+   u_core.g_gate[0] gated                    160  4.160  4.102  4.302     43     4.219     4.729   0.208
+   u_core.g_gate[1] (ungated side)            38  3.548  1.953  3.734      5     3.519     4.486   0.380
+   u_core.g_gate[1] gated                    506  3.904  3.745  3.945     18     3.956     4.848   0.156
+   u_core.g_gate[2] (ungated side)             8  3.368  3.363  3.373      2     3.693     3.939   0.440
+   u_core.g_gate[2] gated                    570  3.430  3.289  3.451     21     3.377     3.695   0.017
+   u_core.g_gate[3] (ungated side)             3  2.734  2.722  2.741      4     3.250     3.308   0.541
+   u_core.g_gate[4] gated                    442  4.013  3.750  4.317     16     3.459     5.376  -0.287
+
+Leaf banks come 0.0 to 0.54 ns after their root's own registers on
+average, the gate and its subtree's delay less what the tree builder
+balanced. The context former's and mask buffer's root (``g_gate[4]``) is
+the exception, with banks from 0.55 ns early to 1.36 ns late. The late end
+is the line data bank, whose gate still drives its subtree with a 1.06 ns
+slew at the slow corner (1.33 ns in run 013) with the pull limited, because
+the tree builder puts that subtree's first buffer far from the gate; the ECO
+stage mends its hold with delay cells. The fast corner shows the same
+pattern at 0.0 to 0.22 ns.
