@@ -110,3 +110,23 @@ slew at the slow corner (1.33 ns in run 013) with the pull limited, because
 the tree builder puts that subtree's first buffer far from the gate; the ECO
 stage mends its hold with delay cells. The fast corner shows the same
 pattern at 0.0 to 0.22 ns.
+
+3. Antenna stage and the first sign-off
+=======================================
+
+The antenna stage gave 75 diodes in three rounds. Its first run stopped on
+the line data gate's clock pin (ratio 319 on Metal4) with no fill run within
+40 um, and the stage now reaches 80 um before it lists a gate; the check
+after routing showed the far diode served. No gate was left at the
+selection figure, no flow antenna violation and no input over a slew limit.
+The flow's extraction of that layout read func setup -0.016 ns at the slow
+corner and no electrical violation.
+
+``make signoff SIGNOFF_FLAGS=--record`` on that layout passed slack (57 of
+57), clocks (15 of 15), electrical (28 of 28), gatesim (24 of 24, with
+nothing else running), mutants, rtl, equiv and the rest up to routing,
+which failed: 8,613, 986 and 291 minimum-area violations on Metal2 to
+Metal4 and 2 on Metal2 spacing. The stage's own slew check extracted the
+routed design in its session, and ``extract_parasitics`` drops the router's
+patches from the wires it reads, so the database written afterwards had
+none. The stage now extracts a copy in a session of its own.

@@ -50,8 +50,10 @@ $(ANTENNA)/antenna_typ.spef $(ANTENNA)/antenna_fast.spef: $(ANTENNA)/antenna_slo
 # ----------------------------------------------------------------------------
 # Stream-out
 # ----------------------------------------------------------------------------
-# The same seal ring, bond pads and fill as the released GDS
-$(ANTENNA)/antenna.gds: $(ANTENNA)/antenna.def $(FLOW)/sealring.gds $(FLOW)/bondpad_70x70.gds flow/gds.py
+# The same seal ring, bond pads and fill as the released GDS. The DEF has no
+# recipe of its own, so make would judge it by its date from before the ECO
+# ran again; the database stands beside it.
+$(ANTENNA)/antenna.gds: $(ANTENNA)/antenna.odb $(ANTENNA)/antenna.def $(FLOW)/sealring.gds $(FLOW)/bondpad_70x70.gds flow/gds.py
 	@echo "== antenna gds"
 	@$(KLAYOUT_RUN) -r flow/gds.py -rd design=$(abspath $(ANTENNA)/antenna.def) \
 	    -rd sealring=$(abspath $(FLOW)/sealring.gds) -rd bondpad=$(abspath $(FLOW)/bondpad_70x70.gds) \

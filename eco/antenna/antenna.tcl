@@ -382,12 +382,21 @@ proc place_diode {iterm index} {
     return [list $diode {*}$placement]
 }
 
-# Input pins over a slew or capacitance limit at the slow corner, on this
-# session's extraction of the routed design
+# Input pins over a slew or capacitance limit at the slow corner. The routed
+# design is extracted in a session of its own, because extract_parasitics
+# drops the router's patches from the wires it reads, which left 9,890
+# minimum-area violations in run 014's first antenna database.
 proc slew_violators {} {
     global eco_dir rcx_rules slow_capacitance
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $eco_dir/antenna_drive_nominal.spef
+    write_db $eco_dir/antenna_drive.odb
+    set script [open $eco_dir/antenna_drive_extract.tcl w]
+    puts $script [list read_db $eco_dir/antenna_drive.odb]
+    puts $script "define_process_corner -ext_model_index 0 X"
+    puts $script [list extract_parasitics -ext_model_file $rcx_rules]
+    puts $script [list write_spef $eco_dir/antenna_drive_nominal.spef]
+    close $script
+    exec openroad -no_init -exit $eco_dir/antenna_drive_extract.tcl >& $eco_dir/antenna_drive_extract.log
+    file delete $eco_dir/antenna_drive.odb
     set raw [open $eco_dir/antenna_drive_nominal.spef]
     set text [read $raw]
     close $raw
@@ -451,7 +460,6 @@ set drive_buffers {}
 
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
 
 set_routing_layers -signal $route_layers -clock $route_layers
 foreach {layer adjustment} $layer_adjustments {
