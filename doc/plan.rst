@@ -347,7 +347,20 @@ FIFO's write pointer advancing by one).
 The placement stage puts each leaf gate at the centroid of its bank before
 timing repair, so that repair sees the enable wire that stays. Where the
 enable has less than 0.6 ns of slack with ideal clocks, about the insertion
-delay of a leaf subtree, the gate goes halfway toward the enable's driver.
+delay of a leaf subtree, the gate moves toward the enable's driver by at most
+60 um.
+
+The clock tree stage builds each leaf gate's subtree below its root, times
+hold repair one corner at a time, and treats the half-rate net like a group
+clock: the output FIFO's gates on it are branches, its other loads go behind
+one buffer, and delay cells match the branches, because the half-rate port
+registers must lie within 0.5 ns of their mean. The half-rate divider hangs
+at the root of its group tree with a buffer beside its clock pin, so that
+the half-rate registers, which follow it by about 2.5 ns, arrive close to
+the core's and the core-to-half crossings keep their hold. In capture the
+divider is a port register of ``out_clk`` and leads the core's port
+registers by about 2 ns, so the sign-off configuration lists it with the
+registers clocked apart for pin timing.
 
 The table lists the leaf gates by unit in the synthesized netlist of commit
 9711e6d (run 012).

@@ -229,3 +229,15 @@ stage did not produce the figure.
      - --
      - --
      - 632,663
+   * - 013
+     - gated tree read by class, leaf gates placed before repair, func hold
+       repaired one corner at a time, routed with the ECO and antenna
+       stages; sign-off failed on clocks, one slew and a gate simulation
+       timeout
+     - sign-off
+     - +0.119
+     - 0.000
+     - +0.063
+     - 0
+     - 0
+     - 708,846
