@@ -13,6 +13,9 @@ designer, a test engineer and a chip integrator need beyond the interface
 specification. Figures measured on a layout name their run. Release 1.2 is
 run 010's layout: run 008's, which run 009 rebuilt from a clean clone, with 59
 antenna diodes added by an ECO (run records of runs 008, 009 and 010).
+Release 2.0, with leaf clock gates inside the units, is run 014's layout,
+signed off but not yet released; its pinout, outline, memories and modes are
+release 1.2's.
 
 1. Pinout
 =========
@@ -103,23 +106,26 @@ and enter at the ``iovdd`` and ``iovss`` pads on the west, north and south
 sides.
 
 Power and static IR drop were measured by the sign-off command on two workloads
-of run 010 at the typical corner, from simulated activity on the final
-netlist (run 008 gave the same figures before the ECO): the halftone page at 120 MHz, and scan shift with random chain data at
-the tester's 40 ns clock. The IR check feeds the core rails at the ten core
+at the typical corner, from simulated activity on the final netlist: the
+halftone page at 120 MHz, and scan shift with random chain data at the
+tester's 40 ns clock. Release 2.0's figures come from run 014, release 1.2's
+from run 010. The IR check feeds the core rails at the ten core
 supply pads alone, and its limit is 1.6% per rail (2% at 1.25 times the heavier
 workload's power). Core current is the power less the pad cells' share, over
 1.2 V, and the current per pad pair assumes that the five pairs share it
 evenly.
 
-.. table:: Power, current and static drop (sign-off power and IR runs, run 010)
+.. table:: Power, current and static drop (sign-off power and IR runs)
 
-   ================= ========= ========= ============ ============== ======= =======
-   Workload          Power     Pad cells Core current Per core pair  Drop    Drop
-                                                                     on VDD  on VSS
-   ================= ========= ========= ============ ============== ======= =======
-   halftone page     74.05 mW  9.66 mW   53.7 mA      10.7 mA        0.66%   0.83%
-   scan shift        27.83 mW  7.68 mW   16.8 mA      3.36 mA        0.193%  0.242%
-   ================= ========= ========= ============ ============== ======= =======
+   ============================ ========= ========= ============ ============== ======= =======
+   Workload                     Power     Pad cells Core current Per core pair  Drop    Drop
+                                                                                on VDD  on VSS
+   ============================ ========= ========= ============ ============== ======= =======
+   halftone page, release 2.0   38.74 mW  9.65 mW   24.2 mA      4.85 mA        0.302%  0.331%
+   scan shift, release 2.0      26.57 mW  7.15 mW   16.2 mA      3.24 mA        0.198%  0.232%
+   halftone page, release 1.2   74.05 mW  9.66 mW   53.7 mA      10.7 mA        0.66%   0.83%
+   scan shift, release 1.2      27.83 mW  7.68 mW   16.8 mA      3.36 mA        0.193%  0.242%
+   ============================ ========= ========= ============ ============== ======= =======
 
 The pad ring's own supply current was not measured, since the IR check leaves
 out the pads' own current.
@@ -176,10 +182,18 @@ must be synchronized by the host.
 
 Between pages ``clk`` keeps running, and root clock gates stop the segmenter,
 the mask buffer data path, the context former, the coder and the packetizer, so
-a page start word wakes the chip within a few cycles. Idle standard-cell power
-is 6.385 mW against 61.75 mW at full load, or 10.34% with a limit of 15% (the
-project's idle power check on run 010's database, wires extracted at the
-typical corner).
+a page start word wakes the chip within a few cycles. From release 2.0, 150
+leaf clock gates inside the units also stop 4,838 of the 6,697 flip-flops
+whenever their bank does not load, during pages too (plan, section 4.4). The
+gates are latch-based (``sg13g2_slgcp_1``), and test mode holds every one of
+them open in shift, except the gates in front of the SRAM clock pins, which
+stay shut. The clock tree builds each gate's subtree below its root gate,
+and the half-rate divider hangs at the root of its group tree, so that the
+half-rate registers arrive close to the core's. Idle standard-cell power is
+3.383 mW against 26.163 mW at full load, or 12.93% with a limit of 15% (the
+project's idle power check on run 014's antenna layout, wires extracted at
+the typical corner); release 1.2 idled at 6.385 mW against 61.75 mW
+(10.34%).
 
 6. Test
 =======
@@ -285,15 +299,17 @@ The views have these limits:
 
 ``make handoff`` wrote the views of release 1.2 at commit fe780a6 from the
 antenna ECO's database (run record of run 010). They carry the open items of
-section 9.
+section 9. The views of release 2.0 have not been written yet.
 
 9. Open items
 =============
 
 The chip is signed off: the sign-off command's release run on the antenna
 ECO's configuration ended SIGNOFF PASS at release 1.2 (run 010), and
-``signoff/pending`` is empty. These items stay open outside the sign-off
-command's verdict:
+``signoff/pending`` is empty. Release 2.0's layout passed the sign-off
+command in ``make signoff`` (run 014); its release run, a rebuild from a
+clean clone and its hand-off views are still to come. These items stay open
+outside the sign-off command's verdict:
 
 - Antennas behind SRAM inputs are closed by the ECO. A stricter copy of the
   kit's antenna deck, which counts a diode or a driver only once the metal up

@@ -10,8 +10,14 @@ The first sign-off of the gated layout (run 013, section 9) failed on the
 half-rate clock's spread and the divider's clock pin, on one SRAM input's
 slew after the antenna diodes, and on a gate simulation that ran out of time
 on a loaded machine. Run 014 takes the fixes through the whole flow again,
-from placement, at commit 8559667 and with the same tools as run 013 (8
-threads for the flow stages).
+from placement, with the same tools as run 013 (8 threads for the flow
+stages). The signed-off layout is that of commit a1473ee.
+
+.. image:: images/014_antenna.png
+   :width: 360
+   :alt: GDS of run 014
+
+The picture is the GDS of the antenna stage's layout (``scripts/gds_picture.py``).
 
 1. Changes
 ==========
@@ -130,3 +136,103 @@ Metal4 and 2 on Metal2 spacing. The stage's own slew check extracted the
 routed design in its session, and ``extract_parasitics`` drops the router's
 patches from the wires it reads, so the database written afterwards had
 none. The stage now extracts a copy in a session of its own.
+
+The antenna stage was run again with that fix: 75 diodes in three rounds,
+no drive buffer needed, no gate at the selection figure and no flow
+antenna violation. The stage's GDS rule now also depends on the database,
+since make had kept the GDS from before the rerun.
+
+4. Sign-off
+===========
+
+``make signoff SIGNOFF_FLAGS=--record`` at a1473ee, with nothing else
+running on the machine, ended SIGNOFF PASS on ``signoff/cottonwood.toml``
+(29 passed; frozen, rebuilt, levels and faults not applicable, and record
+written to ``runs/signoff.csv`` rather than compared), in about 55 minutes.
+The shift workload's power and IR passed, and every own check passed: the
+timed scan shift simulation at both corners, the four-state reset check on
+RTL and netlist, the shift-edge spread, output hold with 10 pF, idle power
+and the stricter antenna deck. The table compares the main figures with
+release 1.2's (run 010, and run 008 where that record has none).
+
+.. list-table:: Release 2.0 (run 014) against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 2.0
+   * - power, halftone workload, typical (mW)
+     - 74.05
+     - 38.74
+   * - sequential / clock network / combinational (mW)
+     - 30.80 / 28.33 / 2.62 (idle check)
+     - 12.38 / 12.01 / 1.58
+   * - macros / pads (mW)
+     - 3.12 / 9.66
+     - 3.12 / 9.65
+   * - power, shift workload (mW)
+     - 27.83
+     - 26.57
+   * - idle against full load (own check)
+     - 6.385 of 61.75 mW, 10.34%
+     - 3.383 of 26.163 mW, 12.93%
+   * - IR drop, VDD / VSS, halftone
+     - 0.66% / 0.83%
+     - 0.302% / 0.331%
+   * - func setup, slow / typical / fast (ns)
+     - +0.207 at slow
+     - +0.096 / +2.278 / +3.094
+   * - func hold, slow / typical / fast (ns)
+     - +0.076 / -- / +0.065
+     - +0.160 / +0.095 / +0.063
+   * - shift setup / hold, worst (ns)
+     - +4.058 / +0.069
+     - +4.138 / +0.066
+   * - capture setup / hold, worst (ns)
+     - +1.555 / +0.065
+     - +1.474 / +0.063
+   * - capture port registers from their mean, slow (ns)
+     - 0.795
+     - 1.131 (limit 1.2)
+   * - clk_half port registers from their mean, slow (ns)
+     - --
+     - 0.092 (limit 0.5)
+   * - clock pin slew, typical (ps)
+     - 98.8
+     - 90.2
+   * - leaf clock gates / gated flops
+     - 0 / 0
+     - 150 / 4,838 of 6,697
+   * - synthesized cells (sign-off count)
+     - 31,562
+     - 21,959
+   * - placed cells, cell area (um2), utilization
+     - --, 790,565, 59.46% before the ECO
+     - 36,160, 707,741, 56.42%
+   * - clock tree buffers, func hold cells at the tree stage
+     - not recorded
+     - 1,636, 1,150
+
+By the flow's power split of the ECO database (section 2's wires, typical
+corner), the 1,692 clock buffers and inverters take 11.48 mW, the 169 clock
+gates 0.58 mW and the 40 delay cells on clock nets (branch balance and SRAM
+advance) 0.04 mW. By unit the segmenter draws 11.73 mW, against 39.15 mW of
+release 1.2's 61.75 mW of standard cells; the coder draws 4.55 mW, the mask
+buffer 2.74 mW, the context former 1.93 mW, the configuration decoder
+1.60 mW and the input FIFO 1.35 mW. Release 1.2's other units were not split
+in a record.
+
+5. Not checked
+==============
+
+- The release run (``--release``), ``make signoff`` from a clean clone at
+  the release commit and ``make handoff`` of this layout were not run.
+- The register-bank list was not generated again on this run's tree.
+- The scan chains hold 836 or 837 flip-flops and the four groups 1,672 or
+  1,673; the "812 or 813" of run 012's record does not add up to the 6,689
+  scan flip-flops and was not reproduced.
+- The antenna stage reported 35,039 nets whose wires the router changed
+  while it extracted in its own session; with the extraction moved out, the
+  signed-off layout's stage reports 104. Those 104 were not read one by one.
+- The line data bank's gate drives its subtree with a 1.06 ns slew at the
+  slow corner (section 2).

@@ -241,3 +241,14 @@ stage did not produce the figure.
      - 0
      - 0
      - 708,846
+   * - 014
+     - half-rate branches balanced, divider buffered at its root, leaf gate
+       pull limited, antenna stage with drive buffers and a far diode reach
+       (a1473ee)
+     - sign-off
+     - +0.096
+     - 0.000
+     - +0.063
+     - 0
+     - 0
+     - 707,741

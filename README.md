@@ -30,14 +30,16 @@ flow still rebuilds it, and the ECO starts from it. To rebuild release 1.2,
 check out fe780a6 and run `make signoff` there (run 011 did so from a clean
 clone with equal stage inputs).
 
-Release 2.0, in progress on main, keeps the function, pinout, memories,
-outline and modes and cuts clock power with 150 leaf clock gates inside the
-units (plan, section 4.4; runs 012 and 013). Its first tree routed without
-the ECO stage reads 38.92 mW on the halftone workload at the typical corner
-by the project's power split (standard cells 26.15 mW), against release
-1.2's 74.05 mW at sign-off and the goal of 59.2 mW, and idles at 12.74% of
-full load (run 013, section 6). It has not been signed off, so every figure
-in the table below is release 1.2's.
+Release 2.0, on main, keeps the function, pinout, memories, outline and
+modes and cuts clock power with 150 leaf clock gates inside the units (plan,
+section 4.4; runs 012 to 014). Its layout passed the sign-off command: `make
+signoff SIGNOFF_FLAGS=--record` at commit a1473ee (run 014) ended SIGNOFF
+PASS on `signoff/cottonwood.toml`, with the shift workload's power and IR and
+every own check passing. On the halftone workload it draws 38.74 mW at
+the typical corner against the goal of 59.2 mW and release 1.2's 74.05 mW.
+Its release run (`--release`), a rebuild from a clean clone and its hand-off
+views have not been run, so release 1.2 stays the released chip; the table
+gives both.
 From this release `make signoff` signs off one layout, the antenna ECO's,
 with `signoff/cottonwood.toml` on both workloads.
 
@@ -45,30 +47,35 @@ with `signoff/cottonwood.toml` on both workloads.
 
 The targets are the requirements' and stand in `signoff/cottonwood.limits.toml`.
 Each result names the run and commit that gave it; run records are in `runs/`.
-The figures are those of release 1.2's layout, the antenna ECO of run 010
+Release 2.0's figures come from run 014 at a1473ee: the sign-off command's
+run on the antenna stage's layout and the own checks of the same `make
+signoff`. Release 1.2's are those of its layout, the antenna ECO of run 010
 (`runs/010_antenna_eco.rst`): the release run at fe780a6, the shift workload
-and own checks of `make signoff` at 8637dfd on the ECO's layout, and idle
-power at fe780a6. The ECO started from run 009's final database, which a
-clean clone at fa096bd rebuilt equal to run 008's; where a figure comes from
-the flow before the ECO, the table names run 008.
+and own checks of `make signoff` at 8637dfd, and idle power at fe780a6; where
+a figure comes from the flow before that ECO, the table names run 008.
 
-| Target | Required | Result | Run, commit |
+| Target | Required | Release 2.0 (run 014, a1473ee) | Release 1.2 (run 010 unless named) |
 |---|---|---|---|
-| Sustained input rate | 50 Mpixel/s | 50.000 Mpixel/s | sign-off bench check, `workload` run, run 010, fe780a6 |
-| Size | about 31,000 instances | 31,590 synthesized, 6,689 scan flops and 8 retiming flops | run 008, 505ab51 |
-| Core clock, setup at slow corner | 8.333 ns | +0.207 ns at sign-off | run 010, fe780a6 |
-| Hold at fast and slow corners | met | +0.065 ns fast, +0.076 ns slow at sign-off | run 010, fe780a6 |
-| Setup and hold in shift | met | setup +4.058 ns, hold +0.069 ns (worst corners) | run 010, fe780a6 |
-| Setup and hold in capture | met | setup +1.555 ns, hold +0.065 ns (worst corners) | run 010, fe780a6 |
-| Clock ports and slew | sign-off limits | port registers within 0.795 ns of their mean (capture, limit 1.2), 0.308 ns (pix_clk, limit 0.6); clock pin slew 98.8 ps (limit 150) | run 010, fe780a6 |
-| Output hold, 0 to 10 pF on each pin | met | +0.265 ns fast hold, +1.696 ns slow setup, at worst over 10 pF on out_clk or on the data | `scripts/output_hold_loads`, run 010, 8637dfd, extracted wires |
-| Square die, 13 pads a side | from 54% utilization | 2,487 um die frozen at RTL freeze (53.94% then); 53.97% at floorplan with the retiming flops, 59.46% final before the ECO, whose diodes add 321 um2 | run 008, 27a05c4; run 009; run 010 |
-| Seal ring and fill | present | in the GDS; DRC and LVS pass on it in one run | run 010, fe780a6 |
-| Signals on Metal1 to Metal5 | yes | routed on Metal2 to Metal5 | run 010, fe780a6 |
-| Antennas | kit's rules | sign-off's antenna and DRC checks pass; the stricter deck finds no gate over its limit (release 1.1: seven inputs at 200.7 to 249.7) | `scripts/strict_antenna`, run 010, 8637dfd |
-| Shift edges in any 2 ns window | at most 30% | 25.0% (1,672 of 6,689 scan flops), fast corner | `scripts/shift_edge_spread`, run 010, 8637dfd, extracted wires |
-| Idle standard-cell power | at most 15% of full load | 10.34% (6.385 mW against 61.75 mW) | `scripts/idle_power`, run 010, fe780a6, extracted wires |
-| Static IR drop per rail | at most 1.6% at the heavier workload's power | 0.83% (halftone workload, 74.05 mW), 0.242% (shift workload, 27.83 mW) | run 010, fe780a6 and 8637dfd |
+| Sustained input rate | 50 Mpixel/s | 50.000 Mpixel/s (bench, `workload` run) | 50.000 Mpixel/s |
+| Size | about 31,000 instances | 21,959 synthesized (see below), 6,689 scan flops and 8 retiming flops | 31,590 synthesized (run 008, 505ab51) |
+| Core clock, setup at slow corner | 8.333 ns | +0.096 ns at sign-off | +0.207 ns |
+| Hold at fast and slow corners | met | +0.063 ns fast, +0.160 ns slow | +0.065 ns fast, +0.076 ns slow |
+| Setup and hold in shift | met | setup +4.138 ns, hold +0.066 ns (worst corners) | setup +4.058 ns, hold +0.069 ns |
+| Setup and hold in capture | met | setup +1.474 ns, hold +0.063 ns (worst corners) | setup +1.555 ns, hold +0.065 ns |
+| Clock ports and slew | sign-off limits | port registers within 1.131 ns (capture, limit 1.2), 0.232 ns (pix_clk, limit 0.6), 0.092 ns (clk_half, limit 0.5); clock pin slew 90.2 ps (limit 150) | port registers within 0.795 ns (capture, limit 1.2), 0.308 ns (pix_clk, limit 0.6); clock pin slew 98.8 ps (limit 150) |
+| Output hold, 0 to 10 pF on each pin | met | +0.287 ns fast hold, +1.444 ns slow setup | +0.265 ns fast hold, +1.696 ns slow setup (8637dfd) |
+| Square die, 13 pads a side | from 54% utilization | 2,487 um die as frozen; 53.65% at placement, 56.40% final, 75 antenna diodes | 2,487 um die; 59.46% final before the ECO |
+| Seal ring and fill | present | in the GDS; DRC and LVS pass on it in one run | same |
+| Signals on Metal1 to Metal5 | yes | routed on Metal2 to Metal5 | same |
+| Antennas | kit's rules | sign-off's antenna and DRC checks pass; the stricter deck finds no gate over its limit | same (8637dfd) |
+| Shift edges in any 2 ns window | at most 30% | 25.0% (1,672 of 6,689 scan flops), fast corner | 25.0% (8637dfd) |
+| Idle standard-cell power | at most 15% of full load | 12.93% (3.383 mW against 26.163 mW) | 10.34% (6.385 mW against 61.75 mW) |
+| Static IR drop per rail | at most 1.6% at the heavier workload's power | 0.33% (halftone workload, 38.74 mW), 0.232% (shift workload, 26.57 mW) | 0.83% (halftone, 74.05 mW), 0.242% (shift, 27.83 mW) |
+| Power, halftone workload (goal of release 2.0) | at most 59.2 mW | 38.74 mW at the typical corner | 74.05 mW |
+
+The synthesized instance count fell from 31,590 to 21,959 because each of the
+4,838 gated flip-flops lost its recirculating multiplexer and the enable
+logic that fed it (plan, section 4.4); nothing was added to reach a size.
 
 ## Status
 
@@ -112,16 +119,20 @@ Closed:
 
 Open:
 
-- Release 2.0 has not been signed off. Run 013 read the first gated tree's
-  paths and fixed their classes at the clock tree stage (func hold +0.101 ns,
-  shift hold +0.264 ns, func setup -0.321 ns at the slow corner) and routed it
-  with no overflow, router violation or antenna violation; the ECO stage,
-  antenna diodes, GDS and sign-off of that layout follow
-  (`runs/013_gated_clock_tree.rst`). The register-bank list (`make
-  bank-list`) on the gated design's first tree has 179 banks of 8 or more
-  flops, 150 of them gated; 25 ungated banks meet the rule and keep their
-  multiplexers, and one leaf gate missed its `GATE` setup by 0.022 ns there,
-  with an enable decoded from `out_ready` (plan, section 4.4).
+- Release 2.0 is signed off by `make signoff` at a1473ee (run 014) but not
+  released: its release run (`signoff run signoff/cottonwood.toml
+  --release`), `make signoff` from a clean clone at the release commit and
+  `make handoff` from its layout have not been run.
+- Run 013 read the first gated tree's paths by class and fixed each at its
+  cause (`runs/013_gated_clock_tree.rst`); run 014 took the fixes to the
+  signed-off layout (`runs/014_gated_signoff.rst`). The line data bank's leaf
+  gate still drives its subtree with a 1.06 ns slew at the slow corner, and
+  the ECO stage mends that bank's hold with delay cells.
+- The register-bank list (`make bank-list`, plan section 4.4) was generated
+  on the first gated tree: 179 banks of 8 or more flops, 150 gated; 25
+  ungated banks meet the gating rule and keep their multiplexers (most in the
+  coder), which the power goal did not need. It has not been run again on
+  run 014's tree.
 - The bench's twelve runs take 51.1 s on the gated RTL against the 40 s that
   the sign-off command asks for, because Verilator evaluates the kit's clock
   gate model slowly; a Verilator-only latch in the wrapper took them to
@@ -130,15 +141,15 @@ Open:
 - The mutants check on the gated RTL caught 30 of 30 and 19 of 20 in
   control logic; the survivor is `dropped_wrap` stuck at 0 in the
   configuration decoder, which the locked bench never drives to a wrap of
-  the dropped-pixel count (run 013).
+  the dropped-pixel count (runs 013 and 014).
 
 `signoff/pending` is empty. Outside the sign-off items:
 
-- Eight SRAM inputs have no room for an antenna diode within 40 um (seven
-  of the line buffer's west end, under the input FIFO RAM's halo, and one of
-  the mask tail A) and keep release 1.1's wires, at cumulative ratios of
-  155.0 to 183.1 by the ECO's figure against 200; the stricter deck passes
-  them (run 010).
+- In release 1.2 eight SRAM inputs had no room for an antenna diode within
+  40 um and kept their wires at cumulative ratios of 155.0 to 183.1 against
+  200 (run 010). Release 2.0's antenna stage found room for every gate it
+  selected (75 diodes, one of them 80 um out), and the stricter deck passes
+  its GDS (run 014).
 - The Liberty hand-off views have no arcs for `out_data`, `out_valid` and
   `out_ready`, which are timed against a clock generated inside the chip
   (integration notes, section 8).
