@@ -310,13 +310,13 @@ with MPS 0. One segment is coded per page. Its steps are:
    FLUSH (after the page's last decision):
        T = C + A; C = C | 0xFFFF; if C >= T: C = C - 0x8000
        C = C << CT; BYTEOUT; C = C << CT; BYTEOUT
-       emit B; emit 0xFF; emit 0xAC
+       emit B; if B != 0xFF: emit 0xFF; emit 0xAC
 
 ``emit`` appends a byte to the segment, except the very first emit of a page,
 which writes the byte before the segment and is dropped. A is a 16-bit and C a
 28-bit register, B an 8-bit register. The segment is the emitted bytes in
-order, ending with 0xFF 0xAC. When the last B is itself 0xFF the segment ends
-0xFF 0xFF 0xAC.
+order, ending with 0xFF 0xAC. A final B of 0xFF is the first byte of the
+marker.
 
 7. Output stream
 ================

@@ -108,7 +108,8 @@ class MqEncoder:
         self.check_registers()
         self.byte_out()
         self.emit(self.b)
-        self.emit(0xFF)
+        if self.b != 0xFF:
+            self.emit(0xFF)
         self.emit(0xAC)
         return bytes(self.segment)
 

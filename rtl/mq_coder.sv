@@ -464,7 +464,10 @@ module mq_coder (
         if (phase == PHASE_CLEAR) begin
           clear_address <= clear_address + 9'd1;
         end
-        if (flush_launch) begin
+        // A final B of 0xFF is the marker's first byte
+        if (flush_launch && flush_step == FLUSH_PENDING && pending == 8'hFF) begin
+          flush_step <= FLUSH_MARKER_AC;
+        end else if (flush_launch) begin
           flush_step <= flush_step_t'(flush_step + 3'd1);
         end
       end

@@ -60,13 +60,14 @@ def test_single_decision_encoder_trace():
 
     # FLUSH: C | 0xFFFF = 0xFFFF >= C + A = 0xAC02, so C = 0x7FFF.
     # 0x7FFF << 11 gives B = 0x7F (the dropped byte goes first), then
-    # 0x7F800 << 8 gives B = 0xFF and C = 0.
+    # 0x7F800 << 8 gives B = 0xFF and C = 0. That B is the marker's first
+    # byte, so only 0xAC follows.
     segment = encoder.flush()
-    assert segment == bytes((0x7F, 0xFF, 0xFF, 0xAC))
+    assert segment == bytes((0x7F, 0xFF, 0xAC))
 
 
 def test_single_decision_decoder_trace():
-    decoder = MqDecoder(bytes((0x7F, 0xFF, 0xFF, 0xAC)))
+    decoder = MqDecoder(bytes((0x7F, 0xFF, 0xAC)))
 
     # INITDEC: C = 0x80 << 16, BYTEIN adds 0xFF00 - 0xFF00, C << 7, CT = 1
     assert (decoder.a, decoder.c, decoder.ct, decoder.position) == (0x8000, 0x40000000, 1, 1)
@@ -79,7 +80,7 @@ def test_single_decision_decoder_trace():
 
 def test_decoder_stops_at_marker():
     # past the end the decoder feeds the marker's fill bits and never moves on
-    decoder = MqDecoder(bytes((0x7F, 0xFF, 0xFF, 0xAC)))
+    decoder = MqDecoder(bytes((0x7F, 0xFF, 0xAC)))
     for _ in range(200):
         decoder.decode(5)
     assert decoder.position <= 2 and decoder.marker_seen

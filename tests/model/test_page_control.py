@@ -89,6 +89,15 @@ def test_mask_packets_of_whole_packets():
     assert packetizer.mask_packets(bytes(31))[-1] == bytes((0x61, 0))
 
 
+def test_white_strip_ends_on_marker_byte():
+    # 64 MPS on context 0 leave A 0xC9D7, C 0x9F649 and CT 7. C | 0xFFFF is
+    # below C + A, so FLUSH keeps C = 0x9FFFF. The byte-outs give 0x9F, then
+    # B = 0xFF, which is already the marker's first byte.
+    model = run(setup(8, 1) + [WHITE] * 64)
+    assert model.pages[0].segment == bytes.fromhex("9FFFAC")
+    assert packets(model, "mask") == [bytes.fromhex("639FFFAC")]
+
+
 # ============================================================================
 # Early close and filler blocks
 # ============================================================================

@@ -161,8 +161,9 @@ class MqEncoder:
             self._byteout()
         record(("E", self.b, 0))
         self._emit(self.b)
-        record(("E", 0xFF, 0))
-        self._emit(0xFF)
+        if self.b != 0xFF:
+            record(("E", 0xFF, 0))
+            self._emit(0xFF)
         record(("E", 0xAC, 1))
         self._emit(0xAC)
         return self.segment

@@ -23,6 +23,18 @@ from mq_reference import MqEncoder, encode_page  # noqa: E402
 H2_DATA = bytes.fromhex("00020051000000C00352872AAAAAAAAA82C02000FCD79EF6BF7FED904F46A3BF")
 H2_SEGMENT = bytes.fromhex("84C73BFCE1A1430402200000410DBB86F4317FFF88FF37471ADB6ADFFFAC")
 
+# Pages whose last B is 0xFF, with segments traced by hand through T.88
+# FLUSH. That B is the marker's first byte, so no second 0xFF may follow.
+# One MPS from reset leaves C 0 and CT 11. FLUSH sets C to 0x7FFF, and the
+# two byte-outs give 0x7F, then B 0xFF with C 0.
+# An all-zero 8x8 mask (64 MPS on context 0) leaves A 0xC9D7, C 0x9F649 and
+# CT 7. C | 0xFFFF is below C + A, so C is 0x9FFFF, and the byte-outs give
+# 0x9F, then B 0xFF.
+T88_ENDINGS = {
+    "flush_on_ff": bytes.fromhex("7FFFAC"),
+    "white_strip": bytes.fromhex("9FFFAC"),
+}
+
 
 def fail(message):
     print(f"FAIL: {message}")
@@ -137,6 +149,8 @@ def coder_pages(rng):
     page("one_decision", [(5, 1)])
     page("two_decisions", [(5, 0), (5, 1)])
     page("three_decisions", [(1023, 1), (1022, 1), (1023, 0)])
+    page("flush_on_ff", [(0, 0)])
+    page("white_strip", [(0, 0)] * 64, full_rate=1)
     page("run_mps_zero", stream_one_context(rng, 0x155, 6000, 0.0), full_rate=1)
     page("run_mps_one", stream_one_context(rng, 0x2AA, 6000, 1.0), full_rate=1)
     page("run_skewed", stream_one_context(rng, 7, 4000, 0.03), full_rate=1)
@@ -265,6 +279,8 @@ def build_and_run(top, sources, defines, build, stimulus, seed):
 
 
 def compare(name, received, segment):
+    if received[-3:] == [0xFF, 0xFF, 0xAC]:
+        return "ENDS ff ff ac, which T.88 FLUSH never writes"
     if received == segment:
         return "match"
     first = next((i for i, (a, b) in enumerate(zip(received, segment)) if a != b),
@@ -297,7 +313,7 @@ def coder_test(rtl, args):
                 expected.append(None)
                 continue
             segment, page_events = encode_page(decisions)
-            expected.append(segment)
+            expected.append(list(T88_ENDINGS.get(name, segment)))
             add_events(events, page_events)
     print("coder reference events: " + ", ".join(f"{k} {v}" for k, v in events.items()))
 

@@ -260,8 +260,9 @@ module tb_mq_coder;
         send_decisions(abort_after >= 0 ? abort_after : reset_after, stalls);
         repeat ($urandom_range(6)) @(negedge clk);
         if (abort_after >= 0) begin
-          collecting = 1'b0;
+          // Bytes of the cut page may still pass until page_start clears the FIFO
           start_page();
+          collecting = 1'b0;
           wait_ready(600);
           // Leave the cleared page idle by a reset so the next page starts clean.
           rst_n = 1'b0;
