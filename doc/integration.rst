@@ -163,8 +163,8 @@ The port timing is summarized below. The interface specification (sections 2.3,
    ===================== ===================== ==================================
    pix_data[11:0]        pix_clk, both edges   input changes 0 to 4.5 ns after
    pix_valid, pix_tag    pix_clk rise          input changes 0 to 4.5 ns after
-   pix_ready             pix_clk rise          output valid 0 to 9.0 ns after
-   out_data, out_valid   out_clk rise          output valid 0 to 7.5 ns after
+   pix_ready             pix_clk rise          output changes 0 to 11.0 ns after
+   out_data, out_valid   out_clk rise          output changes 0 to 9.17 ns after
    out_ready             out_clk rise          input changes 0 to 7.5 ns after
    test inputs           clk rise, 40 ns       applied 5 to 15 ns after
    test outputs          clk rise, 40 ns       strobed 10 ns before the next rise
@@ -173,16 +173,19 @@ The port timing is summarized below. The interface specification (sections 2.3,
 5. Clocks, reset and idle power
 ===============================
 
-``clk`` (120 MHz) and ``pix_clk`` (50 MHz) are independent. ``out_clk`` is
-``clk`` divided by two and is forwarded with the data. ``rst_n`` may be asserted
-at any time and must stay low for at least two cycles of the slowest running
-clock. ``pix_clk`` must run three rising edges past the last word that the front
-end launches (interface specification, section 2.2). ``irq`` is quasi-static and
-must be synchronized by the host.
+``clk`` (120 MHz) and ``pix_clk`` (up to 50 MHz) are independent. ``out_clk``
+is ``clk`` divided by two and is forwarded with the data. ``rst_n`` may be
+asserted at any time and must stay low for at least two cycles of the slowest
+running clock. ``pix_clk`` must run three rising edges past the last word that
+the front end launches (interface specification, section 2.2). ``irq`` is
+quasi-static and must be synchronized by the host.
 
 Between pages ``clk`` keeps running, and root clock gates stop the segmenter,
-the mask buffer data path, the context former, the coder and the packetizer, so
-a page start word wakes the chip within a few cycles. From release 2.0, 150
+the mask buffer data path, the context former, the coder and the packetizer.
+With ``pix_clk`` at 50 MHz and ``out_ready`` at 1, even after a long idle time,
+``irq`` rises within 13 ``clk`` cycles of the launch of a word that sets an
+enabled status bit, and the host takes the last byte of a page start or status
+packet within 40 ``clk`` cycles of the launch of its word. From release 2.0, 150
 leaf clock gates inside the units also stop 4,838 of the 6,697 flip-flops
 whenever their bank does not load, during pages too (plan, section 4.4). The
 gates are latch-based (``sg13g2_slgcp_1``), and test mode holds every one of

@@ -30,7 +30,7 @@ integration notes.
    test_mode      in    static   1 selects test mode
    scan_en        in    static   1 selects scan shift (with test_mode)
    irq            out   --       interrupt, active high, quasi-static
-   pix_clk        in    --       pixel clock, 50 MHz, from the front end
+   pix_clk        in    --       pixel clock, up to 50 MHz, from the front end
    pix_data[11:0] in    pix_clk  pixel or configuration word, double data rate
    pix_tag        in    pix_clk  1 marks a configuration word
    pix_valid      in    pix_clk  a word is launched in this cycle
@@ -40,6 +40,9 @@ integration notes.
    out_valid      out   out_clk  out_data holds a byte
    out_ready      in    out_clk  the host can take a byte
    ============== ===== ======== ==================================================
+
+``pix_clk`` runs at any frequency up to 50 MHz, at any ratio to ``clk``, and
+may stop between words (section 2.2).
 
 In test mode ``pix_data[7:0]`` are the scan inputs and ``out_data[7:0]`` the
 scan outputs of chains 0 to 7 (section 11).
@@ -72,8 +75,9 @@ A word launched at a rising edge is transferred when ``pix_valid`` is 1 and
 ``pix_ready``, as the front end samples it at that same edge, is 1. The front
 end must not launch a word (it holds ``pix_valid`` at 0) at an edge where it
 samples ``pix_ready`` low. ``pix_ready`` is driven from a register on the rising
-edge of ``pix_clk`` and is valid 9 ns after that edge. ``pix_valid`` may stay
-high for any number of cycles, so one word can be transferred in every cycle
+edge of ``pix_clk`` and changes 0 to 11.0 ns after that edge, which leaves the
+front end 9.0 ns before the next rising edge. ``pix_valid`` may stay high for
+any number of cycles, so one word can be transferred in every cycle
 (50 Mwords/s).
 
 2.2 Trailing cycles
@@ -86,17 +90,19 @@ edges can stay inside the chip until ``pix_clk`` runs again.
 2.3 Timing at the pins
 ----------------------
 
-Timing counts at the pins against the ``pix_clk`` pin.
+Timing counts at the pins against the ``pix_clk`` pin. The table gives the
+window after the edge in which each signal changes, set by the front end for
+the inputs and by the chip for ``pix_ready``.
 
 .. table:: Pixel port timing
 
-   ===================== ============== ============ ===========
+   ===================== ============== ============ ============
    Signal                Edge           Minimum (ns) Maximum (ns)
-   ===================== ============== ============ ===========
-   pix_data input delay  rise and fall  0.0          4.5
+   ===================== ============== ============ ============
+   pix_data              rise and fall  0.0          4.5
    pix_valid, pix_tag    rise           0.0          4.5
-   pix_ready output      rise           0.0          9.0
-   ===================== ============== ============ ===========
+   pix_ready             rise           0.0          11.0
+   ===================== ============== ============ ============
 
 3. Input words
 ==============
@@ -167,7 +173,7 @@ Held that way, a word never acts on a page that is still being coded. If such a
 word reaches the head while a page is open, it first closes that page, as
 PAGE_END would, and is then held. A setup sequence of LINE_WIDTH, STRIP_COUNT
 and PAGE_START after an unfinished page therefore closes the page at its first
-word and never stalls the port.
+word, so the port waits only for that page's end packet.
 
 4.2 Closing a page early
 ------------------------
@@ -343,7 +349,7 @@ payload. Every packet has an even number of bytes.
 The color flags are bit 0 (flat) and bit 1 (filler block). The page end flags
 are bit 0 (short page). In the page end packet, strips is the number of strips
 received and coded. In the status packet, status and irq enable take bits 3:0
-of their bytes.
+of their bytes, and bits 7:4 are 0.
 
 The coded bytes of a page's segment are carried in mask packets in order. A mask
 packet is sent once 15 coded bytes are waiting, and the rest (1 to 15 bytes) in
@@ -353,12 +359,14 @@ one last mask packet after the segment's last byte.
 ---------
 
 Within a page the page start packet comes first and the page end packet last.
-Color packets are in block order and mask packets in segment order. A status
-packet for a STATUS_READ inside an open page comes after that page's start
-packet and before its end packet. The interleave of color, mask and status
-packets between those two is free, and depends on the output's backpressure.
+Color packets are in block order, mask packets in segment order and status
+packets in read order. A status packet for a STATUS_READ inside an open page
+comes after that page's start packet and before its end packet. The interleave
+of color, mask and status packets between those two is free, and depends on the
+output's backpressure.
 A STATUS_READ outside a page is held like PAGE_START (section 4.1), so its
-packet follows the previous page's end packet and precedes anything later.
+packet follows the previous page's end packet, shows that page's page_done, and
+precedes anything later.
 
 The coding of a strip starts once it is known whether the strip ends its page:
 at once for the strip that reaches the strip count, and otherwise when the word
@@ -374,18 +382,19 @@ launched at the rising edge of ``out_clk`` and the host samples them at the next
 rising edge. A byte is transferred at each rising edge of ``out_clk`` at which
 ``out_valid`` and ``out_ready`` are both 1. Once ``out_valid`` is 1, it and
 ``out_data`` hold until the byte is transferred. ``out_ready`` is launched by the
-host at the rising edge of ``out_clk``.
+host at the rising edge of ``out_clk``. The table gives the window after the
+``out_clk`` rising edge at the pin in which each signal changes.
 
 .. table:: Output port timing
 
    ===================== ============ ============ ============
    Signal                Against      Minimum (ns) Maximum (ns)
    ===================== ============ ============ ============
-   out_data, out_valid   out_clk rise 0.0          7.5
+   out_data, out_valid   out_clk rise 0.0          9.17
    out_ready             out_clk rise 0.0          7.5
    ===================== ============ ============ ============
 
-The output delays hold for any board load from 0 to 10 pF on each output pin
+The output windows hold for any board load from 0 to 10 pF on each output pin
 separately, out_clk included.
 
 9. Status and interrupt
@@ -418,7 +427,8 @@ packet, ``pix_ready`` and ``out_valid`` are 0 and ``irq`` is 0.
 The core domain leaves reset two rising edges of ``clk`` after ``rst_n``
 rises. The pixel and output domains leave reset two rising edges of their own
 clock after the core domain has left it. A domain whose clock is stopped stays
-in reset while the others run.
+in reset while the others run. Outside test mode ``out_clk`` is held low while
+the core domain is in reset.
 
 .. table:: What each domain's reset does
 
@@ -431,10 +441,11 @@ in reset while the others run.
    output         clk / 2      ``out_valid`` is 0; output FIFO read side empty
    ============== ============ ====================================================
 
-A word can be transferred at the first
-rising edge of ``pix_clk`` at which ``pix_ready`` is 1, and a byte at the first
-rising edge of ``out_clk`` at which ``out_valid`` is 1. After reset the first
-packet of the stream is the first page start or status packet.
+``pix_ready`` rises at the first ``pix_clk`` rising edge after the pixel domain
+has left reset. A word can be transferred at the first rising edge of
+``pix_clk`` at which ``pix_ready`` is 1, and a byte at the first rising edge of
+``out_clk`` at which ``out_valid`` is 1. After reset the first packet of the
+stream is the first page start or status packet.
 
 11. Scan and test mode
 ======================
@@ -561,8 +572,8 @@ The table gives the outcome wherever two requests meet on one resource.
    FLAT_THRESHOLD between pixels of a block       applies from the next block
    IRQ_ENABLE, STATUS_CLEAR inside a page         act at once, in stream order
    status event and STATUS_CLEAR in one cycle     the bit stays set
-   STATUS_CLEAR of bits 0 or 1 between a page's   free: the bit may be cleared before or after
-   close and its end packet                       the end packet sets it
+   STATUS_CLEAR of bit 0 between a page's close   free: the bit may be cleared before or after
+   and its end packet                             the end packet sets it
    STATUS_READ inside a page                      snapshot when decoded; packet place free (section 7.2)
    PAGE_START etc. during an open page            closes the page, then held (section 4.1)
    color and mask packets of one page             interleave free, each type in order

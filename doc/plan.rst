@@ -87,9 +87,16 @@ runs at about a fifth of its capacity, and backpressure from the host reaches
 
 Words leave the input FIFO in stream order. Because the context former and coder
 work one strip behind the segmenter, page setup words wait at the FIFO head
-until the previous page's end packet is written. This costs at most one strip's
-coding time per page, 0.34 ms against about 100 ms for an A4 page. Rules for
-closing a page early are given in the interface specification, section 4.
+until the previous page's end packet is written. While the host takes the
+output, the wait is one strip's coding time plus at most about 600 clk cycles
+for the 512-cycle context clear ahead of a page's first strip and the flush
+and end packet after its last. A word that closes a page inside a strip can
+leave the strip before it still to be coded, which adds a second strip's
+coding time. At full width the wait is at most 0.35 ms, or 0.69 ms after such
+a close, against about 100 ms for an A4 page. The fixed part dominates narrow
+pages: a page of one strip of width 8 waits about 5.4 us for 0.53 us of
+coding. Rules for closing a page early are given in the interface
+specification, section 4.
 
 3. Memories
 ===========
@@ -152,7 +159,8 @@ flip-flop, those of the pixel and half-rate domains included, runs on ``clk`` at
 Six root clock gates (``sg13g2_slgcp_1``) stop the segmenter, the mask buffer
 data path, the context former, the coder and the packetizer between pages. The input
 FIFO read side, the configuration decoder, the divider and the output port stay
-clocked, so a page start word wakes the chip within a few cycles. Each gate's
+clocked, so a page start word wakes the chip within the bound that the
+integration notes give in section 5. Each gate's
 enable comes from a register on the ungated clock of the same shift group, so no
 shift path crosses between groups into a gate.
 
