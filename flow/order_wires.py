@@ -19,17 +19,32 @@ design = Design(tech)
 design.readDb(database)
 block = design.getBlock()
 
-marked = 0
+# orderWires takes every net marked unordered, and the detailed router marks
+# none ordered. Ordering every net bent some pin access paths into diagonal
+# wires, which the next detailed route refuses (DRT-1010), so the other nets
+# are held ordered for the call and then restored.
+selected = set()
 for name in names:
     net = block.findNet(name)
     if net is None:
         sys.exit(f"order_wires: no net {name}")
     if net.getWire() is not None:
-        net.setWireOrdered(False)
-        marked += 1
+        selected.add(name)
 
-# Only nets marked unordered are touched
+held = []
+for net in block.getNets():
+    if net.getWire() is None:
+        continue
+    if net.getName() in selected:
+        net.setWireOrdered(False)
+    elif not net.isWireOrdered():
+        net.setWireOrdered(True)
+        held.append(net)
+
 odb.orderWires(design.getLogger(), block)
+
+for net in held:
+    net.setWireOrdered(False)
 design.writeDb(output)
-print(f"order_wires: {marked} nets ordered")
+print(f"order_wires: {len(selected)} nets ordered, {len(held)} held")
 print("session finished")
