@@ -15,8 +15,11 @@ set eco_input   [file normalize [expr {[info exists ::env(ECO_INPUT)] ? $::env(E
 # Each round repairs on the extraction of the one before. The slack that a
 # repair session reports once its cells are legalized is no measure (it read
 # -5.0 ns where the extraction that followed gave +0.04 ns), so only the
-# next extraction judges a round.
-set max_rounds          [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+# next extraction judges a round. A resized cell's nets are estimated from
+# placement in the session, which can promise twice the gain that routing
+# gives on a wide net, so a path can take several rounds; the loop ends when
+# a round gains less than 0.05 ns.
+set max_rounds          [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 4}]
 
 set electrical_margin   10
 set drive_cell          sg13g2_buf_4
