@@ -397,30 +397,30 @@ because their enables follow the renormalization count of the state, Qe,
 subtract and renormalize loop that sets the clock. They do not. Release 1.2's
 synthesized netlist gave those enables 5.3 to 7.0 ns of slack (run 012), and
 after the clock tree of the gated design every coder bank with a duty below 50%
-has 4.564 to 7.277 ns, against a largest insertion delay of 1.355 ns (run 013,
-RTL of commit bd88ce3). The table gives every bank of 8 or more flip-flops
-that has no leaf gate in run 013, with the reason that the rule gives for it.
+has 4.176 to 7.339 ns, against a largest insertion delay of 1.538 ns (run 015).
+The table gives every bank of 8 or more flip-flops that has no leaf gate in run
+015, with the reason that the rule gives for it.
 
-.. table:: Banks of 8 or more flip-flops without a leaf gate (run 013)
+.. table:: Banks of 8 or more flip-flops without a leaf gate (run 015)
 
    ============== ============================================= ====== ============ ================ =========================
    Unit           Bank                                          Flops  Duty         Slack (ns)       Reason
    ============== ============================================= ====== ============ ================ =========================
-   coder          byte buffer, ``u_code_register.pending``      8      1.8%         +4.564           meets the rule, not gated
-   coder          coded-byte output, ``u_byte_fifo.entry``      9 each 0.1%         +4.825 to +6.178 meets the rule, not gated
+   coder          byte buffer, ``u_code_register.pending``      8      1.8%         +4.176           meets the rule, not gated
+   coder          coded-byte output, ``u_byte_fifo.entry``      9 each 0.1%         +4.537 to +6.661 meets the rule, not gated
                   (16 banks)
-   coder          state write-back, ``write_word[15:8]``        8 each 99.0%, 99.1% +6.746, +6.819   duty at or above 50%
+   coder          state write-back, ``write_word[15:8]``        8 each 99.0%, 99.1% +6.740, +5.992   duty at or above 50%
                   and ``write_word[7:0]``
-   coder          ``u_interval.qe``                             16     99.6%        +4.107           duty at or above 50%
-   coder          ``u_interval.interval``                       16     27.8%        +5.621           meets the rule, not gated
-   coder          ``u_interval.index_lps``, ``index_mps``       12     0.8%         +7.277           meets the rule, not gated
-   coder          ``clear_address``                             9      0.2%         +6.410           meets the rule, not gated
-   coder          ``u_code_register.count``, ``count_inverted`` 8      27.8%        +4.837           meets the rule, not gated
-   context former ``column``, ``window0`` to ``window2``        13     27.8%        +5.835           meets the rule, not gated
-   context former ``fetch_block``                               10     3.5%         +5.196           meets the rule, not gated
-   input FIFO     ``write_pointer``, ``write_gray`` (pix_clk)   18     100%         +17.415          duty at or above 50%
-   output FIFO    ``read_pointer`` (clk_half)                   9      7.1%         +6.062           meets the rule, not gated
-   output port    ``out_data`` (clk_half)                       8      14.3%        +2.362           meets the rule, not gated
+   coder          ``u_interval.qe``                             16     99.6%        +3.940           duty at or above 50%
+   coder          ``u_interval.interval``                       16     27.8%        +5.309           meets the rule, not gated
+   coder          ``u_interval.index_lps``, ``index_mps``       12     0.8%         +7.339           meets the rule, not gated
+   coder          ``clear_address``                             9      0.2%         +5.602           meets the rule, not gated
+   coder          ``u_code_register.count``, ``count_inverted`` 8      27.8%        +4.531           meets the rule, not gated
+   context former ``column``, ``window0`` to ``window2``        13     27.8%        +5.757           meets the rule, not gated
+   context former ``fetch_block``                               10     3.5%         +4.468           meets the rule, not gated
+   input FIFO     ``write_pointer``, ``write_gray`` (pix_clk)   18     100%         +17.720          duty at or above 50%
+   output FIFO    ``read_pointer`` (clk_half)                   9      7.1%         +6.542           meets the rule, not gated
+   output port    ``out_data`` (clk_half)                       8      14.3%        +2.785           meets the rule, not gated
    ============== ============================================= ====== ============ ================ =========================
 
 Of these 29 banks, 25 meet the rule, and the RTL keeps their multiplexers. The
@@ -431,11 +431,10 @@ output banks, the state write-back and ``clear_address`` the enable net was not
 identified exactly in the netlist, and their slack is that of the nearest net
 common to the flip-flops' data inputs.
 
-After the clock tree the worst slack at a leaf gate's ``GATE`` pin is -0.022 ns
-(run 013), at the output FIFO's gate of ``buffer_word[31:16]``. Its enable is
+After the clock tree the worst slack at a leaf gate's ``GATE`` pin is +0.876 ns
+(run 015), at the output FIFO's gate of ``buffer_word[31:16]``. Its enable is
 decoded from the ``out_ready`` pin (7.5 ns input delay against ``out_clk``)
-through eight gates and two buffers, not from a register. Every other leaf gate
-has positive slack. The list of every bank below is generated by ``make
+through eight gates and two buffers, not from a register. The list of every bank below is generated by ``make
 bank-list`` (``scripts/register_banks``) from the clock-tree database.
 
 .. include:: register_banks.rst
