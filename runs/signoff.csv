@@ -9,17 +9,17 @@ cottonwood,bench_shift_end_ns,88148.9
 cottonwood,bench_shift_start_ns,63968.9
 cottonwood,bench_workload_end_ns,2.45781e+06
 cottonwood,bench_workload_start_ns,213.71
-cottonwood,cell_area_um2,707741
+cottonwood,cell_area_um2,708610
 cottonwood,core_area_um2,2.7116e+06
 cottonwood,die_area_um2,6.18517e+06
-cottonwood,excepted_endpoints,6550
+cottonwood,excepted_endpoints,6540
 cottonwood,exceptions,27
-cottonwood,hold_slack_ns,0.062559
+cottonwood,hold_slack_ns,0.078023
 cottonwood,max_delays_ns,8.333
 cottonwood,multicycles,1
 cottonwood,period_ns,8.333
-cottonwood,power_mw,38.7396
-cottonwood,setup_slack_ns,0.096128
-cottonwood,synth_cells,21959
-cottonwood,timed_endpoints,36571
-cottonwood,wire_length_um,1.80737e+06
+cottonwood,power_mw,38.6619
+cottonwood,setup_slack_ns,0.267184
+cottonwood,synth_cells,21905
+cottonwood,timed_endpoints,36566
+cottonwood,wire_length_um,1.81277e+06
