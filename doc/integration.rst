@@ -13,8 +13,8 @@ designer, a test engineer and a chip integrator need beyond the interface
 specification. Figures measured on a layout name their run. Release 1.2 is
 run 010's layout: run 008's, which run 009 rebuilt from a clean clone, with 59
 antenna diodes added by an ECO (run records of runs 008, 009 and 010).
-Release 2.0, with leaf clock gates inside the units, is run 014's layout,
-signed off but not yet released; its pinout, outline, memories and modes are
+Release 2.0, with leaf clock gates inside the units and T.88's segment
+ending, is run 015's layout; its pinout, outline, memories and modes are
 release 1.2's.
 
 1. Pinout
@@ -108,7 +108,7 @@ sides.
 Power and static IR drop were measured by the sign-off command on two workloads
 at the typical corner, from simulated activity on the final netlist: the
 halftone page at 120 MHz, and scan shift with random chain data at the
-tester's 40 ns clock. Release 2.0's figures come from run 014, release 1.2's
+tester's 40 ns clock. Release 2.0's figures come from run 015, release 1.2's
 from run 010. The IR check feeds the core rails at the ten core
 supply pads alone, and its limit is 1.6% per rail (2% at 1.25 times the heavier
 workload's power). Core current is the power less the pad cells' share, over
@@ -121,8 +121,8 @@ evenly.
    Workload                     Power     Pad cells Core current Per core pair  Drop    Drop
                                                                                 on VDD  on VSS
    ============================ ========= ========= ============ ============== ======= =======
-   halftone page, release 2.0   38.74 mW  9.65 mW   24.2 mA      4.85 mA        0.302%  0.331%
-   scan shift, release 2.0      26.57 mW  7.15 mW   16.2 mA      3.24 mA        0.198%  0.232%
+   halftone page, release 2.0   38.66 mW  9.66 mW   24.2 mA      4.83 mA        0.304%  0.321%
+   scan shift, release 2.0      26.54 mW  7.24 mW   16.1 mA      3.22 mA        0.193%  0.234%
    halftone page, release 1.2   74.05 mW  9.66 mW   53.7 mA      10.7 mA        0.66%   0.83%
    scan shift, release 1.2      27.83 mW  7.68 mW   16.8 mA      3.36 mA        0.193%  0.242%
    ============================ ========= ========= ============ ============== ======= =======
@@ -193,8 +193,8 @@ them open in shift, except the gates in front of the SRAM clock pins, which
 stay shut. The clock tree builds each gate's subtree below its root gate,
 and the half-rate divider hangs at the root of its group tree, so that the
 half-rate registers arrive close to the core's. Idle standard-cell power is
-3.383 mW against 26.163 mW at full load, or 12.93% with a limit of 15% (the
-project's idle power check on run 014's antenna layout, wires extracted at
+3.304 mW against 26.079 mW at full load, or 12.67% with a limit of 15% (the
+project's idle power check on run 015's antenna layout, wires extracted at
 the typical corner); release 1.2 idled at 6.385 mW against 61.75 mW
 (10.34%).
 
@@ -261,7 +261,7 @@ layout's macro instances.
 =================
 
 ``make handoff`` writes the views below from the released layout, the antenna
-diode ECO's database (``build/antenna/antenna.odb``), into ``build/handoff``,
+stage's database (``build/antenna/antenna.odb``), into ``build/handoff``,
 with a manifest that names the database, the source commit and the size of
 every view. The corners are ``slow_1p08V_125C``,
 ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
@@ -300,21 +300,21 @@ The views have these limits:
 - The netlists leave out cells without a signal pin (fill, decap, pad fillers
   and corners), as the netlist that sign-off compares does.
 
-``make handoff`` wrote the views of release 1.2 at commit fe780a6 from the
-antenna ECO's database (run record of run 010). They carry the open items of
-section 9. The views of release 2.0 have not been written yet.
+``make handoff`` wrote the views of release 2.0 at commit 6da2e71 from the
+antenna stage's database of run 015, in the same clone as its release run;
+its pinout document equals ``doc/pinout.rst``. The views of release 1.2 come
+from ``make handoff`` at fe780a6 (run 010). Both carry the open items of
+section 9.
 
 9. Open items
 =============
 
-The chip is signed off: the sign-off command's release run on the antenna
-ECO's configuration ended SIGNOFF PASS at release 1.2 (run 010), and
-``signoff/pending`` is empty. Release 2.0's layout passed the sign-off
-command in ``make signoff`` (run 014); its release run, a rebuild from a
-clean clone and its hand-off views are still to come. These items stay open
-outside the sign-off command's verdict:
+The chip is signed off: the sign-off command's release run ended SIGNOFF
+PASS on release 2.0 (run 015) and, on the antenna ECO's configuration, on
+release 1.2 (run 010), and ``signoff/pending`` is empty. These items stay
+open outside the sign-off command's verdict:
 
-- Antennas behind SRAM inputs are closed by the ECO. A stricter copy of the
+- Release 1.2's antennas behind SRAM inputs are closed by its ECO. A stricter copy of the
   kit's antenna deck, which counts a diode or a driver only once the metal up
   to the layer in question joins it (the sign-off command's closing notes,
   section ihp-sg13g2), marked seven gate inputs on release 1.1's GDS at
@@ -326,9 +326,12 @@ outside the sign-off command's verdict:
   for a diode within 40 um (seven at the line buffer's west end, under the
   input FIFO RAM's halo, and one of the mask tail A); they keep release 1.1's
   wires at 155.0 to 183.1 by the ECO's figure, and the deck passes them.
+  Release 2.0's antenna stage found room for all 68 gates it selected (73
+  diodes), and the same deck finds no gate over a limit on its GDS (run
+  015).
 - The Liberty views have no arcs for the pins timed against ``clk_half``
   (section 8).
 - The release run leaves out the kit's extra DRC rules, as the sign-off
   command does at a release of this size. Runs 008 and 009 ran them on the
   layout before the ECO and run 010's full run (commit 8cc26e3) on release
-  1.2's GDS, and each passed.
+  1.2's GDS, and each passed. They were not run on release 2.0's GDS.

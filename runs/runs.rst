@@ -252,3 +252,14 @@ stage did not produce the figure.
      - 0
      - 0
      - 707,741
+   * - 015
+     - T.88 flush (no second 0xFF after a final B of 0xFF); new layout from
+       a clean clone; split-net wire ordering limited to its nets; four ECO
+       rounds; release run of release 2.0 (6da2e71)
+     - release
+     - +0.267
+     - 0.000
+     - +0.078
+     - 0
+     - 0
+     - 708,610

@@ -12,68 +12,66 @@ coded mask bytes to the host as one packet stream. It is built in IHP SG13G2 at
 120 MHz with eight SRAM macros and a 52-pad ring, and sign-off takes it flat as
 the single level `cottonwood`.
 
-<img src="runs/images/010_antenna.png" width="320" alt="GDS of release 1.2">
+<img src="runs/images/015_antenna.png" width="320" alt="GDS of release 2.0">
 
-The chip is **signed off**. Release 1.2 is commit fe780a6: its layout is
-release 1.1's with 59 antenna diodes added by an ECO on the released database
-(`eco/antenna/`, run 010), and at that commit the sign-off command's release
-run on the ECO's configuration at that commit (`signoff run
-signoff/cottonwood-antenna.toml --release`) ended SIGNOFF PASS, with DRC and LVS on the same GDS, its frozen
-check holding ports, logic, clock tree, placement, pins and outline against
-release 1.1, and `signoff/pending` empty. The stricter antenna deck finds no
-gate over its limit on the ECO's GDS, where release 1.1 had seven inputs at
-200.7 to 249.7. The shift workload and every own check pass on the ECO's
-layout. Release 1.1 (e55b8d5, run 009) and 1.0 (22c331e, run 008) have the
-layout before the ECO, which one flow run builds from synthesis through the
-repair stage on extracted parasitics to a sealed and filled GDS; the frozen
-flow still rebuilds it, and the ECO starts from it. To rebuild release 1.2,
-check out fe780a6 and run `make signoff` there (run 011 did so from a clean
-clone with equal stage inputs).
+The chip is **signed off**. Release 2.0 is commit 6da2e71. It keeps release
+1.2's function, pinout, memories, outline and modes, cuts clock power with
+150 leaf clock gates inside the units (plan, section 4.4), and ends each
+coded segment with ITU-T T.88's FLUSH (interface specification, section
+6.2). In run 015 a clean clone ran `make signoff`, which rebuilt the
+layout from synthesis through the ECO stage on extracted parasitics, the
+antenna diode stage, fill, seal ring and GDS, and passed the shift
+workload's power and IR and every own check on it. Its main sign-off run
+stopped at once on `--release --record`, a pair that the sign-off command
+refuses, and was made by hand on the same build. The layout inputs are
+those of e079330; the commits after it change only documents and the
+figures record. The sign-off command's release run (`signoff run signoff/cottonwood.toml
+--release`) ended SIGNOFF PASS at 6da2e71, with DRC and LVS on the same GDS
+and `signoff/pending` empty. On the halftone workload the chip draws
+38.66 mW at the typical corner against the goal of 59.2 mW and release
+1.2's 74.05 mW. `make signoff` signs off one layout, the antenna stage's,
+with `signoff/cottonwood.toml` on both workloads, and `make handoff`
+writes its views (integration notes, section 8).
 
-Release 2.0, on main, keeps the function, pinout, memories, outline and
-modes and cuts clock power with 150 leaf clock gates inside the units (plan,
-section 4.4; runs 012 to 014). Its layout passed the sign-off command: `make
-signoff SIGNOFF_FLAGS=--record` at commit a1473ee (run 014) ended SIGNOFF
-PASS on `signoff/cottonwood.toml`, with the shift workload's power and IR and
-every own check passing. On the halftone workload it draws 38.74 mW at
-the typical corner against the goal of 59.2 mW and release 1.2's 74.05 mW.
-Its release run (`--release`), a rebuild from a clean clone and its hand-off
-views have not been run, so release 1.2 stays the released chip; the table
-gives both.
-From this release `make signoff` signs off one layout, the antenna ECO's,
-with `signoff/cottonwood.toml` on both workloads.
+Release 1.2 is commit fe780a6: release 1.1's layout with 59 antenna diodes
+added by an ECO on the released database (run 010), whose release run on
+`signoff/cottonwood-antenna.toml` ended SIGNOFF PASS at that commit. To
+rebuild it, check out fe780a6 and run `make signoff` there (run 011 did so
+from a clean clone). Release 1.1 (e55b8d5, run 009) and 1.0 (22c331e,
+run 008) have the layout before that ECO.
 
 ## Targets and results
 
 The targets are the requirements' and stand in `signoff/cottonwood.limits.toml`.
 Each result names the run and commit that gave it; run records are in `runs/`.
-Release 2.0's figures come from run 014 at a1473ee: the sign-off command's
-run on the antenna stage's layout and the own checks of the same `make
-signoff`. Release 1.2's are those of its layout, the antenna ECO of run 010
+Release 2.0's figures come from run 015: the sign-off command's release
+run at 6da2e71 on the antenna stage's layout, and the shift workload and own
+checks of `make signoff` in the same clone at e079330, whose layout inputs
+are the same. Release 1.2's are those of its layout, the antenna ECO of run 010
 (`runs/010_antenna_eco.rst`): the release run at fe780a6, the shift workload
 and own checks of `make signoff` at 8637dfd, and idle power at fe780a6; where
 a figure comes from the flow before that ECO, the table names run 008.
 
-| Target | Required | Release 2.0 (run 014, a1473ee) | Release 1.2 (run 010 unless named) |
+| Target | Required | Release 2.0 (run 015, 6da2e71) | Release 1.2 (run 010 unless named) |
 |---|---|---|---|
 | Sustained input rate | 50 Mpixel/s | 50.000 Mpixel/s (bench, `workload` run) | 50.000 Mpixel/s |
-| Size | about 31,000 instances | 21,959 synthesized (see below), 6,689 scan flops and 8 retiming flops | 31,590 synthesized (run 008, 505ab51) |
-| Core clock, setup at slow corner | 8.333 ns | +0.096 ns at sign-off | +0.207 ns |
-| Hold at fast and slow corners | met | +0.063 ns fast, +0.160 ns slow | +0.065 ns fast, +0.076 ns slow |
-| Setup and hold in shift | met | setup +4.138 ns, hold +0.066 ns (worst corners) | setup +4.058 ns, hold +0.069 ns |
-| Setup and hold in capture | met | setup +1.474 ns, hold +0.063 ns (worst corners) | setup +1.555 ns, hold +0.065 ns |
-| Clock ports and slew | sign-off limits | port registers within 1.131 ns (capture, limit 1.2), 0.232 ns (pix_clk, limit 0.6), 0.092 ns (clk_half, limit 0.5); clock pin slew 90.2 ps (limit 150) | port registers within 0.795 ns (capture, limit 1.2), 0.308 ns (pix_clk, limit 0.6); clock pin slew 98.8 ps (limit 150) |
-| Output hold, 0 to 10 pF on each pin | met | +0.287 ns fast hold, +1.444 ns slow setup | +0.265 ns fast hold, +1.696 ns slow setup (8637dfd) |
-| Square die, 13 pads a side | from 54% utilization | 2,487 um die as frozen; 53.65% at placement, 56.40% final, 75 antenna diodes | 2,487 um die; 59.46% final before the ECO |
+| Size | about 31,000 instances | 21,905 synthesized (see below), 6,689 scan flops and 8 retiming flops | 31,590 synthesized (run 008, 505ab51) |
+| Core clock, setup at slow corner | 8.333 ns | +0.267 ns at sign-off | +0.207 ns |
+| Hold at fast and slow corners | met | +0.078 ns fast, +0.151 ns slow | +0.065 ns fast, +0.076 ns slow |
+| Setup and hold in shift | met | setup +4.130 ns, hold +0.081 ns (worst corners) | setup +4.058 ns, hold +0.069 ns |
+| Setup and hold in capture | met | setup +1.507 ns, hold +0.078 ns (worst corners) | setup +1.555 ns, hold +0.065 ns |
+| Clock ports and slew | sign-off limits | port registers within 0.950 ns (capture, limit 1.2), 0.364 ns (pix_clk, limit 0.6), 0.024 ns (clk_half, limit 0.5); clock pin slew 86.6 ps (limit 150) | port registers within 0.795 ns (capture, limit 1.2), 0.308 ns (pix_clk, limit 0.6); clock pin slew 98.8 ps (limit 150) |
+| Output hold, 0 to 10 pF on each pin | met | +0.297 ns fast hold, +1.525 ns slow setup | +0.265 ns fast hold, +1.696 ns slow setup (8637dfd) |
+| Square die, 13 pads a side | from 54% utilization | 2,487 um die as frozen; 53.64% at placement, 56.45% final, 73 antenna diodes | 2,487 um die; 59.46% final before the ECO |
 | Seal ring and fill | present | in the GDS; DRC and LVS pass on it in one run | same |
 | Signals on Metal1 to Metal5 | yes | routed on Metal2 to Metal5 | same |
 | Antennas | kit's rules | sign-off's antenna and DRC checks pass; the stricter deck finds no gate over its limit | same (8637dfd) |
 | Shift edges in any 2 ns window | at most 30% | 25.0% (1,672 of 6,689 scan flops), fast corner | 25.0% (8637dfd) |
-| Idle standard-cell power | at most 15% of full load | 12.93% (3.383 mW against 26.163 mW) | 10.34% (6.385 mW against 61.75 mW) |
-| Static IR drop per rail | at most 1.6% at the heavier workload's power | 0.33% (halftone workload, 38.74 mW), 0.232% (shift workload, 26.57 mW) | 0.83% (halftone, 74.05 mW), 0.242% (shift, 27.83 mW) |
-| Power, halftone workload (goal of release 2.0) | at most 59.2 mW | 38.74 mW at the typical corner | 74.05 mW |
+| Idle standard-cell power | at most 15% of full load | 12.67% (3.304 mW against 26.079 mW) | 10.34% (6.385 mW against 61.75 mW) |
+| Static IR drop per rail | at most 1.6% at the heavier workload's power | 0.321% (halftone workload, 38.66 mW), 0.234% (shift workload, 26.54 mW) | 0.83% (halftone, 74.05 mW), 0.242% (shift, 27.83 mW) |
+| Power, halftone workload (goal of release 2.0) | at most 59.2 mW | 38.66 mW at the typical corner | 74.05 mW |
 
-The synthesized instance count fell from 31,590 to 21,959 because each of the
+The synthesized instance count fell from 31,590 to 21,905 because each of the
 4,838 gated flip-flops lost its recirculating multiplexer and the enable
 logic that fed it (plan, section 4.4); nothing was added to reach a size.
 
@@ -117,46 +115,47 @@ Closed:
   control logic at a035ddc, mutant 22 (the line buffer's SRAM clock left
   running in shift) among them.
 
+- Run 015: release 2.0. The T.88 flush, a new layout from a clean clone
+  by `make signoff`, the shift workload and every own check on it, and the
+  release run at 6da2e71 (`runs/015_t88_release.rst`). Runs 012 to 014
+  built the gated design and its clock tree (`runs/013_gated_clock_tree.rst`,
+  `runs/014_gated_signoff.rst`).
+
 Open:
 
-- Release 2.0 is signed off by `make signoff` at a1473ee (run 014) but not
-  released: its release run (`signoff run signoff/cottonwood.toml
-  --release`), `make signoff` from a clean clone at the release commit and
-  `make handoff` from its layout have not been run.
-- Run 013 read the first gated tree's paths by class and fixed each at its
-  cause (`runs/013_gated_clock_tree.rst`); run 014 took the fixes to the
-  signed-off layout (`runs/014_gated_signoff.rst`). The line data bank's leaf
-  gate still drives its subtree with a 1.06 ns slew at the slow corner, and
-  the ECO stage mends that bank's hold with delay cells.
-- The register-bank list (`make bank-list`, plan section 4.4) was generated
-  on the first gated tree: 179 banks of 8 or more flops, 150 gated; 25
-  ungated banks meet the gating rule and keep their multiplexers (most in the
-  coder), which the power goal did not need. It has not been run again on
-  run 014's tree.
-- The bench's twelve runs take 51.1 s on the gated RTL against the 40 s that
-  the sign-off command asks for, because Verilator evaluates the kit's clock
-  gate model slowly; a Verilator-only latch in the wrapper took them to
-  25.2 s but is refused by the sign-off command's design check, which allows
-  no code that one tool reads and another does not (run 013, section 1).
-- The mutants check on the gated RTL caught 30 of 30 and 19 of 20 in
-  control logic; the survivor is `dropped_wrap` stuck at 0 in the
-  configuration decoder, which the locked bench never drives to a wrap of
-  the dropped-pixel count (runs 013 and 014).
+- The bench's twelve runs take 45.4 s together (`tb/run.sh all` on this
+  machine, each run's own time) against the 40 s that the sign-off command
+  asks for, because Verilator evaluates the kit's clock gate model slowly.
+  The sign-off command's bench check, which runs them side by side, took
+  25 to 49 s in run 015 and passed. A Verilator-only latch in the wrapper
+  took them to 25.2 s but is refused by the sign-off command's design
+  check, which allows no code that one tool reads and another does not
+  (run 013, section 1).
+- The mutants check caught 30 of 30 and 19 of 20 in control logic (run
+  015); the survivor is `dropped_wrap` stuck at 0 in the configuration
+  decoder, which the locked bench never drives to a wrap of the
+  dropped-pixel count.
+- The register-bank list (`make bank-list`, plan section 4.4, run 015's
+  tree) has 179 banks of 8 or more flops, 150 gated; 25 ungated banks meet
+  the gating rule and keep their multiplexers (most in the coder), which the
+  power goal did not need.
+- `make signoff` cannot carry `SIGNOFF_FLAGS="--release --record"`: the
+  sign-off command refuses the pair, so a release after a change that moves
+  the recorded figures takes a `--record` run of its own first (run 015).
 
 `signoff/pending` is empty. Outside the sign-off items:
 
 - In release 1.2 eight SRAM inputs had no room for an antenna diode within
   40 um and kept their wires at cumulative ratios of 155.0 to 183.1 against
   200 (run 010). Release 2.0's antenna stage found room for every gate it
-  selected (75 diodes, one of them 80 um out), and the stricter deck passes
-  its GDS (run 014).
+  selected (73 diodes), and the stricter deck passes its GDS (run 015).
 - The Liberty hand-off views have no arcs for `out_data`, `out_valid` and
   `out_ready`, which are timed against a clock generated inside the chip
   (integration notes, section 8).
 - The release run leaves out the kit's extra DRC rules, as the sign-off
-  command does at a release of this size; the full runs at bb2a121 (run 008)
-  and fa096bd (run 009) ran them and passed on the layout before the ECO, and
-  the full run on the ECO's GDS at 8cc26e3 (run 010) ran them and passed.
+  command does at a release of this size. On release 2.0's GDS they were not run. On release 1.2 the
+  full runs at bb2a121 (run 008), fa096bd (run 009) and 8cc26e3 (run 010)
+  ran them and passed.
 
 ## Building and testing
 
