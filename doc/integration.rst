@@ -334,4 +334,5 @@ open outside the sign-off command's verdict:
 - The release run leaves out the kit's extra DRC rules, as the sign-off
   command does at a release of this size. Runs 008 and 009 ran them on the
   layout before the ECO and run 010's full run (commit 8cc26e3) on release
-  1.2's GDS, and each passed. They were not run on release 2.0's GDS.
+  1.2's GDS, and each passed. On release 2.0's GDS a DRC-only run at
+  6da2e71 ran all 863 rules with density and passed (run 015).

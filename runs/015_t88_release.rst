@@ -311,6 +311,12 @@ held the ECO for four rounds has more than that. The worst hold at the fast
 corner is the configuration decoder's ``page_unfinished`` into the line
 width bank's leaf ``GATE`` pin (+0.078 ns).
 
+The release run leaves out the kit's extra DRC rules. ``signoff run
+signoff/cottonwood.toml --only drc`` at 6da2e71, on the same GDS, ran all
+863 rules with density in 2,012 s and passed (3 of 3). Its wells deck again
+wrote 645 markers into its report, which the verdict does not count
+(integration notes, section 7).
+
 4. Hand-off
 ===========
 
@@ -331,7 +337,6 @@ document equals ``doc/pinout.rst``. From its manifest:
 5. Not checked
 ==============
 
-- The kit's extra DRC rules, which the release run leaves out, were not run on this layout.
 - The bench's twelve runs took 45.4 s together (``tb/run.sh all``, each
   run's own time) against 40 s; the sign-off command's bench check, which
   runs them side by side, took 25 to 49 s and passed.

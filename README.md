@@ -153,9 +153,11 @@ Open:
   `out_ready`, which are timed against a clock generated inside the chip
   (integration notes, section 8).
 - The release run leaves out the kit's extra DRC rules, as the sign-off
-  command does at a release of this size. On release 2.0's GDS they were not run. On release 1.2 the
-  full runs at bb2a121 (run 008), fa096bd (run 009) and 8cc26e3 (run 010)
-  ran them and passed.
+  command does at a release of this size. `signoff run
+  signoff/cottonwood.toml --only drc` at 6da2e71 ran them on release 2.0's
+  GDS (863 rules with density, 2,012 s) and passed (run 015). On release
+  1.2 the full runs at bb2a121 (run 008), fa096bd (run 009) and 8cc26e3
+  (run 010) ran them and passed.
 
 ## Building and testing
 
