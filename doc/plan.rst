@@ -90,13 +90,13 @@ work one strip behind the segmenter, page setup words wait at the FIFO head
 until the previous page's end packet is written. While the host takes the
 output, the wait is one strip's coding time plus at most about 600 clk cycles
 for the 512-cycle context clear ahead of a page's first strip and the flush
-and end packet after its last. A word that closes a page inside a strip can
-leave the strip before it still to be coded, which adds a second strip's
-coding time. At full width the wait is at most 0.35 ms, or 0.69 ms after such
-a close, against about 100 ms for an A4 page. The fixed part dominates narrow
-pages: a page of one strip of width 8 waits about 5.4 us for 0.53 us of
-coding. Rules for closing a page early are given in the interface
-specification, section 4.
+and end packet after its last. A word that closes a page inside a strip adds up
+to a second strip's coding time at four lanes, for the strip before it or for
+the filler blocks that complete the strip. At full width the wait is at most
+0.35 ms, or 0.69 ms after such a close, against about 100 ms for an A4 page.
+The fixed part dominates narrow pages: a page of one strip of width 8 waits
+about 5.4 us for 0.53 us of coding. Rules for closing a page early are given
+in the interface specification, section 4.
 
 3. Memories
 ===========
